@@ -1,0 +1,878 @@
+=====================================
+Almandine-IOTLB Design Specification
+=====================================
+
+Almandine-IOTLB is the range-invalidation sweep engine of a server IOMMU.
+Two lookup ports translate I/O virtual addresses through four banks, each
+with four IOTLB ways and two nested walk-cache ways held in
+``fakeram_256x128`` macros. A sweep engine clears every entry that matches
+one of up to ``SWEEP_SLOTS`` active invalidations, drops walker fills that
+could bring a cleared translation back, and reports waits in order. A
+register ring on its own clock carries configuration and event counters.
+
+The block is built in ASAP7 at 1.2 GHz with 24 macros and about 80,000
+cells. There is one level (``almandine_iotlb``), flat, so there is no
+hierarchy to time across and we need no flat-timing script.
+
+What is seen at the ports and registers, with every format and rule that a
+testbench checks, is in the Interface Specification. What the chip must
+provide is in the Integration Notes.
+
+
+Units
+=====
+
+Every unit is one SystemVerilog module in ``rtl/``. SRAMs, clock gates and
+synchronizers sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 52 20
+
+   * - unit
+     - count
+     - contents
+     - placed in
+   * - ``lookup_port``
+     - 2
+     - two-entry skid buffer with registered ready, hash and canonical
+       check on the way in, port output register
+     - skid buffer at the band centre, output register at the west end
+   * - ``bank_arbiter``
+     - 4
+     - one grant a cycle, urgency counters, clear reservation, lk0/lk1
+       fairness bit
+     - band centre
+   * - ``tlb_bank``
+     - 4
+     - bank-mouth register, six ways (``u_tlb_way0..3``, ``u_nwc_way0..1``)
+       with their compares, matchers and flag and field registers, hit
+       select, write control, LFSR, the bank's copy of the slot state and
+       epoch
+     - channel and channel mouth
+   * - ``slot_matcher``
+     - 150
+     - one entry against one slot (6 slots x 6 ways x 4 banks, plus 6 for
+       the fill check)
+     - beside each macro pair, and in the fill port
+   * - ``inval_queue``
+     - 1
+     - descriptor FIFO behind ``cmd_``
+     - east end of the band
+   * - ``sweep_ctrl``
+     - 1
+     - central slot table, cursors, epoch, activation and retire
+     - band centre
+   * - ``completion_port``
+     - 1
+     - FIFO of ``SWEEP_SLOTS`` tokens behind ``cpl_``
+     - east end of the band
+   * - ``fill_port``
+     - 1
+     - two-entry fill buffer, registered drop check, bank request
+     - band centre
+   * - ``event_counters``
+     - 1
+     - eight 32-bit counters and the core side of the crossing
+     - band
+   * - ``ring_node``, ``config_regs``
+     - 1
+     - frame handling, registers, ring side of the crossing
+     - south end of the bank 1 channel
+   * - wrappers
+     -
+     - ``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     -
+
+``SWEEP_SLOTS`` is planned at 6 and may be set from 2 to 8. The figure of
+the trial synthesis will be added here, and the value is then chosen to come
+nearest the cell estimate in section Sizes.
+
+
+Lookups
+=======
+
+A request on ``lk0_`` or ``lk1_`` is accepted into its port's two-entry skid
+buffer. Both skid buffers and all four bank arbiters stand together at the
+centre of the band. The bank, the TLB set, the walk-cache set and the
+canonical check (Interface Specification, section Indexing) are computed from
+the pins in the accepting cycle and stored with the request, so the arbiter
+sees a decoded bank request straight from a register.
+
+Only the head of a skid buffer asks for a bank. A port therefore has at most
+one grant per cycle and is served in order. The ready of each port is
+registered from the next occupancy. With two entries, a port keeps accepting
+one request per cycle while its head is granted every cycle, and one lost
+grant costs one accepting cycle.
+
+Each bank grants one request per cycle. The requesters, their priorities,
+the urgency rule, the clear reservation and the lk0/lk1 fairness bit are
+given in Interface Specification, section Bank Arbitration, because they
+decide what a testbench sees under conflict. We keep the grant loop (request,
+grant, skid pop and the next registered ready) local to the band centre. With
+the arbiters at the channel mouths, the return trip from the farthest mouth
+would have added about 215 ps to a path that already used most of the cycle.
+Only the winner's fields leave the centre, to the bank-mouth register.
+
+The fairness bit matters for a port that streams into one bank. Without it,
+a fixed order would give every grant to lk0, lk1's skid buffer would fill,
+and ``lk1_req_ready`` would stay low, which also holds back lk1's requests to
+idle banks.
+
+A request that fails the canonical check is answered FAULT, but it still
+passes through its bank's pipeline. Answering it at once would let it
+overtake earlier requests of its port.
+
+
+Pipeline
+========
+
+Edges are counted from the edge that accepts a lookup (e0). A lookup that
+does not wait is granted in the cycle after e0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 20 40
+
+   * - edge
+     - register
+     - place
+     - work in the cycle before
+   * - e0
+     - skid buffer entry
+     - band centre
+     - pins to the band centre, hash, canonical check
+   * - e1
+     - bank-mouth request register
+     - channel mouth
+     - grant, winner's fields to the mouth
+   * - e2
+     - SRAM input sample (address, ``ce``, ``we``, write data)
+     - macro
+     - up or down the channel, SRAM setup
+   * - e3
+     - per-way tag-hit and slot-match flags and response fields, with the
+       bank's epoch copy, port, tag and fault bit
+     - beside each macro pair
+     - SRAM read, tag compare, six slot matchers on the macro's own read
+       data
+   * - e4
+     - response register
+     - channel mouth
+     - usable flags, hit select down the channel
+   * - e5
+     - port output register
+     - west end of the band
+     - band crossing, merge of the four banks
+
+A lookup that does not wait passes the five registers e1 to e5, one per
+cycle, after its accepting edge, and the requester samples the port output
+register at the next edge, e6. The latency is therefore six cycles, against
+the bound of seven in Block Implementation Specification, section Function. Every request of a port takes the same number of cycles after its
+grant, and a port has at most one grant per cycle, so a port's responses
+come in order. Each cycle that a request waits in its skid buffer adds one
+cycle to its latency.
+
+We keep the spare cycle for the physical design. It is spent only on a
+transport stage that placed timing shows is needed. The two candidates are
+the lookup input path to the band centre, which has the least margin, and
+the band crossing from e4 to e5, which has the longest wire (section Timing
+Budget).
+
+The macros' read data is not registered. It feeds the tag compare, the way's
+field register and the six slot matchers directly, and the flags and fields
+are registered together at e3. A single read-data register would be
+overwritten by the next lookup to the bank before the first one's way
+select, and the first lookup would return the second one's page.
+
+The hit select is a chain down the channel. It starts at way 0, where a
+usable way blocks every later one, and ends at way 3. Ways 0 and 1 therefore
+form the upper TLB pair and ways 2 and 3 the pair next to the band, so the
+chain runs once towards the mouth and never back. The walk-cache chain starts
+at way 5, so stage 2 wins over stage 1, and it joins at the mouth with the
+lowest priority. Only the 45 response bits and the status leave each pair.
+
+
+Entries and Replacement
+=======================
+
+IOTLB and walk-cache ways hold the same 128-bit entry (Interface
+Specification, section Entry Format), so one matcher design serves all six
+ways. A superpage is stored as the 4 KB fragment that the missing request
+touched, with its page size kept. Every lookup therefore probes exactly one
+set, and the size is used only by the invalidation match.
+
+Way 4 holds stage-1 walk-cache entries and way 5 stage-2 entries. Both are
+indexed by a fold of the 2 MB region number and tagged with the region, so
+an entry for one region is replicated in every bank that looked it up.
+
+The four TLB ways are replaced by a 16-bit LFSR per bank. A fill that
+duplicates a valid entry still writes, and on a multiple hit the lowest way
+wins. We do not search for duplicates because the read before a fill would
+cost a bank cycle for every fill.
+
+
+Fills
+=====
+
+``fill_port`` holds up to two fills in a buffer with a registered ready,
+like a lookup port, and computes the bank and sets on the way in. Only the
+older fill asks for a bank. A granted fill enters the bank-mouth register and
+the SRAM writes it one edge later.
+
+The drop rule (Interface Specification, section Fill Drop) is evaluated
+every cycle on the older fill and registered. The fill asks its bank only
+when, in the cycle before, it was already the older fill, the rule did not
+hold and no slot was activated. It is dropped in a cycle that follows one in
+which the rule held. Only an activation can make the rule start to hold,
+because EP, ``lost_valid`` and ``lost_epoch`` change only then, and a
+retirement can only move a match from clause 2 to clause 3 or end it. A
+granted fill therefore never meets a rule that holds in its grant cycle, and
+the bench asserts this. Registering the check keeps the matchers and the
+32-bit epoch comparison off the grant path. In front of the grant they would
+take about 870 ps against the 833 ps cycle by the estimate in section Timing
+Budget.
+
+Dropping is always safe, so the registered check may drop a fill for which
+the rule has just stopped holding (Interface Specification, section Fill
+Drop, gives the outcomes that a testbench accepts).
+
+
+Invalidation
+============
+
+Queue and slots
+---------------
+
+Descriptors wait in ``inval_queue``. The ``SWEEP_SLOTS`` slots form a ring
+in activation order, with ``head`` the oldest active slot and
+``tail`` the next to allocate. A slot is free, active, or retained. A
+retained slot has finished its sweep and keeps its descriptor and activation
+epoch until it is reused.
+
+In a cycle where the queue has a descriptor and fewer than ``SWEEP_SLOTS``
+slots are active, the slot at ``tail`` is activated (at most one per cycle).
+If it still held a retained descriptor, that descriptor is lost, and
+``lost_valid`` and ``lost_epoch`` record the activation epoch of the newest
+lost descriptor. The central table in ``sweep_ctrl`` and the copies in the
+four banks are written at the same edge.
+
+Cursors and clears
+------------------
+
+Each bank has a cursor that steps by one set (mod 256) on every sweep-read
+grant in that bank. A slot's start set in bank b is cursor_b after the
+activation cycle's own step. Bank b asks for a sweep read while some active
+slot has not yet had its last read in that bank.
+
+A granted sweep read carries the active mask of its grant cycle, taken
+before any activation in the same cycle. It reads all six ways of the
+cursor's set. At e3, each way whose valid entry matches an active slot of
+the bank's copy is marked in the clear mask. The following table gives one
+set's timeline, with edge n ending cycle n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle or edge
+     - event
+   * - cycle t
+     - sweep read granted, cursor steps
+   * - edge t
+     - read at the bank mouth (e1)
+   * - edge t+1
+     - SRAM read
+   * - edge t+2
+     - flags registered (e3), clear mask known
+   * - cycle t+3
+     - reserved, nothing is granted, and the bank puts its own clear in
+   * - edge t+3
+     - clear at the bank mouth (the reserved cycle is used whether or not a
+       way matched)
+   * - edge t+4
+     - SRAM writes 0 into the ways of the clear mask (``ce`` only on those)
+   * - edge t+6
+     - ``done`` set for the slots whose last read this was
+
+A lookup granted in cycle t+1 or t+2 reads the set before the clear, but it
+is registered at e3 by edge t+4, while the slot is still active, so its slot
+check hides the entry. Setting ``done`` three edges after the clear keeps the
+slot active until every lookup that read the old data has passed e3.
+
+A fill granted in cycle t+1 or t+2 can replace a way that the read found
+matching. That way is left out of the clear. The new entry passed the fill
+check against the slots active before it was granted, and a slot activated
+since then reads the set again in its own pass.
+
+Pass, retire and completion
+---------------------------
+
+A slot has seen a full pass in bank b when the read of set (start_b - 1)
+carried it in its mask and that read's ``done`` is set. The head slot
+retires in a cycle where it has seen a full pass in all four banks and, for
+a descriptor with the wait flag, ``completion_port`` has room. Retiring
+clears the slot's active bit in the table and in the bank copies at one
+edge, advances ``head``, and pushes the wait's token. Because only the head
+retires, waits complete in activation order, which is the order of
+acceptance, and a wait's completion also covers every earlier descriptor.
+
+A full completion FIFO holds the head slot active, so later slots cannot
+retire either. Once all slots are active, the queue fills and ``cmd_ready``
+falls. Nothing is lost, and the block resumes when ``cpl_ready`` returns.
+
+Sweep bound
+-----------
+
+An idle sweep alternates three reads and three reserved clear cycles, so
+every set costs two cycles whether or not it holds a match. The table
+counts an idle full-cache sweep from the edge that accepts a full-range,
+global, wait descriptor to the edge of its completion, with ``cpl_ready``
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - activation (cycle 1), in the table and bank copies at edge 1
+     - 1
+   * - first sweep read granted (cycle 2)
+     - 1
+   * - 255 further reads in groups of three with three reserved cycles
+       between groups (last read in cycle 512)
+     - 510
+   * - clear of the last set at the bank mouth (edge 515)
+     - 3
+   * - ``done`` (edge 518)
+     - 3
+   * - retire and token push (edge 519)
+     - 1
+   * - completion transfer (edge 520)
+     - 1
+   * - total
+     - 520
+
+This is 512 cycles of reads and clears plus 8 cycles of queue, activation,
+pipeline, retire and completion, against the 600-cycle bound of Block
+Implementation Specification, section Function. The bench figure
+``sweep_cycles`` measures it (to be measured). With lookups on every
+cycle, a set costs more, up to the sweep's service bound in Interface
+Specification, section Bank Arbitration, and the requirements set no bound
+for that case.
+
+
+Epoch and Fill Drop
+===================
+
+The epoch EP is a 32-bit counter, 0 after ``rst_n``, incremented by every
+activation. The new slot's activation epoch A is the incremented value.
+Each bank keeps a copy of EP, written at the same edge as its slot copy. A
+lookup registers that copy at e3 together with its slot-match flags and
+returns it on ``rsp_epoch``. The walker returns it with the fill on
+``wf_epoch``.
+
+The copy keeps the returned epoch consistent with the slot check. With the
+central EP, a lookup checked against the bank's old slot copy could return
+an epoch that already counted a slot activated a cycle later, and its fill
+would then be kept after that slot's wait had completed.
+
+The fill-drop rule has four clauses. Their reasons are these:
+
+- Clause 1 (E after EP) drops a fill that carries an epoch from before a
+  core reset. It is defence in depth only, because it catches only epochs
+  less than 2^31 ahead of the restarted counter. The real protection is the
+  integration rule that requesters discard misses held across ``rst_n``.
+- Clause 2 (matches an active slot) covers a walk that may have read a table
+  while the slot's sweep was still running.
+- Clause 3 (matches a retained slot activated after E) covers a walk that
+  started before an activation whose sweep has since retired.
+- Clause 4 (``lost_valid`` and ``lost_epoch`` after E) covers retired
+  descriptors that are no longer retained. Slots are reused in activation
+  order, so ``lost_epoch`` is the newest such activation.
+
+A fill is not dropped for an activation that it does not match. Dropping
+every fill on any activation would drop nearly all fills of one domain
+while another domain unmaps often.
+
+"After" is the sign of the 32-bit modular difference. At one invalidation
+per microsecond the epoch wraps in about 72 minutes, and a plain magnitude
+comparison would keep a stale fill that left just before the wrap. The
+modular comparison is correct as long as a walk ends within half the epoch
+range, which the chip must guarantee.
+
+The chip's obligations behind clause 1 and the modular comparison are in
+Integration Notes, section Requirements on the Chip.
+
+
+Register Ring and Crossings
+===========================
+
+The ring node, the configuration registers and the ring side of the crossing
+run on ``ring_clk``. The node takes two-word frames on ``ring_in_`` and
+passes them on ``ring_out_``, one frame held at a time, so frames leave in
+the order they arrive. A frame addressed to this node is replaced by its
+response. Formats and registers are in Interface Specification, section
+Register Ring.
+
+Counters live in the core domain. A counter read and a counter clear cross
+by a four-phase level handshake:
+
+1. The ring side raises ``req`` with the operation and counter index held
+   stable.
+2. The core side sees ``req`` through ``sync_2ff``, acts once (snapshots the
+   counter, or clears all counters), and raises ``ack`` with the snapshot
+   held.
+3. The ring side sees ``ack`` through ``sync_2ff``, takes the snapshot,
+   answers the frame and drops ``req``.
+4. The core side drops ``ack`` when it sees ``req`` low. The ring side
+   starts a new request only when its synchronized ``ack`` is low.
+
+While a counter access waits, ``ring_in_ready`` is low. If the ring side sees
+``core_in_reset`` (the core's synchronized reset through ``sync_2ff``) while
+waiting, it drops ``req`` and answers RESP_ERR at once. ``count_enable``
+crosses as a level through ``sync_2ff``.
+
+The signals that cross are ``req``, ``clear``, ``index[2:0]`` and
+``count_enable`` from ring to core, and ``ack``, ``snapshot[31:0]`` and
+``core_in_reset`` from core to ring. Data held stable across the handshake
+(operation, index, snapshot) is bounded by a maximum delay of one core
+period with clock latency ignored, and has no hold check. The bound is
+shorter than the two-stage synchronization of the control bit that
+qualifies it, so the data has settled when it is sampled.
+
+
+Resets
+======
+
+Each domain has a ``reset_sync`` of two flops. It asserts asynchronously and
+releases through two stages of its own clock. All other logic resets
+synchronously from its output, active high inside. Every ready and valid
+output of a domain is gated by that synchronized reset, so it falls with the
+reset input, and no port completes a transfer while the logic behind it is
+in reset. Values at the ports are in Interface Specification, section Resets
+at the Ports.
+
+Core reset alone
+----------------
+
+``rst_n`` clears every core-domain register: queue, slots, central table,
+bank copies, EP, ``lost_valid``, cursors, arbiters, pipelines, skid buffers,
+the fill register, the completion FIFO, LFSRs, counters and the core side of
+the crossing. After release, the block writes every entry invalid. All
+banks write all six ways of set k at once, for k from 0 to 255, which takes
+256 cycles. ``lk0_req_ready``, ``lk1_req_ready``, ``wf_ready`` and
+``cmd_ready`` stay low until that ends, and rise together at most 260 clk
+cycles after ``rst_n`` rises (two synchronizer edges, 256 init cycles, the
+registered ready and one edge of phase). The ring domain keeps running, shows
+``core_in_reset`` in STATUS, and answers counter accesses with RESP_ERR.
+
+``rst_n`` must stay low for at least 16 ns with both clocks running. The
+ring side must see the core in reset and drop a pending ``req`` before the
+core leaves reset, so that the core never acts on a stale request. The
+core's synchronized reset rises with ``rst_n``. The ring's synchronizer takes
+it at the next ``ring_clk`` edge (up to 4 ns) and passes it on at the one
+after (8 ns). The ring logic drops ``req`` at the following edge (12 ns). One
+more ring period covers a first stage that resolves late, which gives 16 ns,
+or four ``ring_clk`` cycles and about 20 ``clk`` cycles. The core's own
+synchronous reset needs only two ``clk`` edges of that time.
+
+Ring reset alone
+----------------
+
+``ring_rst_n`` clears the ring node and any frame it holds, the
+configuration registers (to their reset values), and the ring side of the
+crossing. The core keeps translating, sweeping and counting. If
+``count_enable`` had been cleared, it returns to 1 through the synchronizer.
+A frame held by the node when the reset arrives is lost without a response.
+
+``ring_rst_n`` must also stay low for at least 16 ns with both clocks
+running. The ring side's ``req`` resets at the first ``ring_clk`` edge (up to
+4 ns). The core sees it low within three ``clk`` cycles and drops ``ack``
+(6.5 ns in all), before the ring's ``ack`` synchronizer, held in reset
+meanwhile, samples it after release. We use the same 16 ns for both resets
+so that the chip has one rule.
+
+Both resets
+-----------
+
+The two resets may be asserted and released in any order and may overlap.
+Each keeps its own minimum length. When both are low, both sides of the
+crossing are reset and the handshake restarts from idle. The first access
+after the later of the two releases is handled normally.
+
+
+Scan Shift
+==========
+
+With ``scan_en`` high, the SRAM wrapper forces ``ce`` and ``we`` low, so a
+shift never writes a macro, and every clock gate is opened through its test
+enable. Both clocks run at the ``scan_shift`` period (section Clocking).
+
+There are four chains. ``scan_in[0]`` to ``scan_in[2]`` feed the core domain
+and ``scan_in[3]`` the ring domain. The chains are stitched by location after
+the first global placement, the core chains balanced, and no chain ends on
+the first stage of a synchronizer. ``scan_out`` is tied to 0 in the RTL and
+is driven by the stitched chains in the netlist. ``scan_en`` has its own
+buffer tree.
+
+Every flop becomes a scan flop except these four:
+
+- the two flops of the core domain's ``reset_sync``,
+- the two flops of the ring domain's ``reset_sync``.
+
+They must assert asynchronously, and ASAP7 has no scan flop with an
+asynchronous reset. Every other flop resets synchronously, so it maps onto
+the kit's scan flop.
+
+
+Clock Gating
+============
+
+Register groups with a common enable sit behind ``clock_gate``, a wrapper of
+``ICGx1_ASAP7_75t_R`` (pins CLK, ENA, SE, GCLK). Each gate's enable is the
+group's enable or the synchronized reset, so a synchronous reset reaches the
+gated flops even when the group is idle. Without it, slot valid bits behind
+a closed gate would survive a core reset, and a discarded wait would send a
+completion. The test enable of every gate is ``scan_en``. Valid and active
+bits stay outside the gated groups, because they must fall in cycles in which
+nothing new is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - group
+     - enable (each or the synchronized reset)
+     - gates
+   * - per-way flag and field registers (e3)
+     - a read in flight in that bank
+     - 24
+   * - response registers (e4 and e5)
+     - response valid
+     - 6
+   * - queue entries
+     - write of that entry
+     - 12
+   * - slot descriptors and epochs, central and bank copies
+     - activation of that slot
+     - 30
+   * - counters
+     - increment or clear
+     - 8
+
+For local simulation, a behavioural model of the ICG cell is kept in
+``tb/cells/``. Sign-off brings its own kit models.
+
+
+Sizes
+=====
+
+All figures in this section are estimates before synthesis. The first
+synthesis replaces them.
+
+Cells and flops
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - unit
+     - flops
+     - cells
+     - main contents
+   * - ``slot_matcher`` (150)
+     - 0
+     - 37,000
+     - about 245 cells each
+   * - ``tlb_bank`` (4) without matchers
+     - 5,240
+     - 22,800
+     - 1,310 flops each (below)
+   * - ``inval_queue``
+     - 1,465
+     - 3,400
+     - 12 x 121 stored bits
+   * - ``sweep_ctrl``
+     - 1,324
+     - 3,800
+     - 6 slots of 195 bits, cursors, EP
+   * - ``lookup_port`` (2)
+     - 618
+     - 2,800
+     - skid buffers of 2 x 108 bits, output registers of 89 bits
+   * - ``bank_arbiter`` (4) with request muxes
+     - 32
+     - 2,800
+     -
+   * - ``fill_port`` without matchers
+     - 364
+     - 1,900
+     - two fills of 176 bits, epoch comparisons
+   * - ``event_counters``
+     - 296
+     - 1,300
+     -
+   * - ``completion_port``
+     - 201
+     - 500
+     -
+   * - ``ring_node``, ``config_regs``, crossing
+     - 176
+     - 800
+     -
+   * - reset, clock gates, buffers
+     - 4
+     - 2,900
+     -
+   * - total
+     - 9,720
+     - 80,000
+     -
+
+The 1,310 flops of a bank are the bank-mouth register (164), the e2
+register (109), the six ways' flag and field registers (6 x 47 = 282) with
+the fields that travel beside them (54), the response register (90), the
+slot copy (6 x 89 + 32 = 566), the clear control (20), and the LFSR and init
+counter (25).
+
+Each slot adds 25 matchers and about 550 flops of state, about 6,750 cells
+in all. The block is therefore about 53,000 cells at 2 slots and 93,500 at
+8, all within the capacity of one flat level given in Block Implementation
+Specification, section Verification and sign-off.
+
+Area
+----
+
+A scan flop (``SDFHx1``, 1.35 x 0.27 um) is 0.3645 um2, so the flops take
+about 3,540 um2. The other 70,300 cells average about 0.08 um2 in the kit,
+which gives 5,620 um2. With 10% for repeaters and hold buffers, we plan on
+about 10,000 um2 of standard cells.
+
+Each macro is 16.72 x 84.0 um (1,404.5 um2), and the 24 take 33,708 um2.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+At the 66% starting utilization with the SRAMs, the core is
+(33,708 + 10,000) / 0.66 = 66,220 um2. With the 1.5:1 outline and its long
+edges west and east, it is 210.1 um wide and 315.2 um tall. The outline is
+fixed at RTL freeze from the synthesized area, by the same arithmetic.
+
+Columns, channels and band
+--------------------------
+
+Each bank is a column of two macro stacks facing each other across a
+vertical channel. West stacks are mirrored (pins east) and east stacks are
+unmirrored (pins west). Bank 0 is westmost, and the outer stacks of banks 0
+and 3 are flush with the core edge. Neighbouring banks stand back to back,
+where no pins face.
+
+- Channel width: (210.1 - 8 x 16.72) / 4 = 19.1 um.
+- From south to north: the walk-cache pair of each bank (one macro, 84 um),
+  the band, and the four TLB ways of each bank as two pairs (168 um).
+- Band height: 315.2 - 3 x 84.0 = 63.2 um.
+
+The channels hold 4 x 19.1 x 252 = 19,250 um2 of sites and the band
+210.1 x 63.2 = 13,280 um2, about 32,500 um2 in all, of which the cells use
+about 31%. The bank datapath fills about 30% of its channel, which leaves far
+more than the 20% of free sites that the B0 buffers need beside the nets
+they mend. At 2 slots the outline shrinks to 201.8 um by 302.8 um and the
+channels to 17.0 um. At 8 slots it grows to 214.1 um by 321.2 um with
+20.1 um channels.
+
+In the band, from west to east:
+
+- the port output registers (e5) at the west end, beside the lookup pins,
+- the skid buffers, bank arbiters, ``sweep_ctrl``, ``fill_port`` and
+  ``event_counters`` at the centre,
+- each bank's mouth register, response register and slot copy at its
+  channel mouth,
+- ``inval_queue`` and ``completion_port`` at the east end.
+
+The ring node and configuration registers sit at the south end of the bank 1
+channel, beside their pins, and reach the counters in the band through that
+channel.
+
+Pins and layers
+---------------
+
+Pins are placed by edge as listed in Integration Notes, section Pins by
+Edge, in the committed pin order. The fill pins on the north edge reach the
+band over the TLB stacks on M6 and M7, or through a channel with repeaters.
+Signals route on M1 to M7. The macros block M1 to M4, and every long
+crossing over a macro stack uses M6 or M7, or is repeated in a channel, so
+that no unrepeated wire breaks 90 ps of slew. An unrepeated 168 um wire on M5
+alone reaches 84 to 103 ps.
+
+Power grid
+----------
+
+- Standard-cell rails on M1 and M2.
+- M8 (horizontal, like the rails) only over the macro stacks, joining the
+  macros' M4 power pins by via stacks. Over cell rows, an M8 strap would
+  cover rails of both nets that no via could then reach.
+- M9 vertical, with a VDD and a VSS strap over every channel (52.5 um
+  apart) and at most 25 um apart in the band. In the band that is two more
+  pairs between neighbouring channels and one pair near each outer edge.
+  M9 feeds the rows by via stacks down to M2.
+
+The IR-drop model feeds each rail at the chip's pads (Integration Notes,
+section Power) through the M9 straps under each pad, and adds 4 mW per macro
+(96 mW for the 24). The logic power comes from the workload run (to be
+measured).
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 833 ps (1.2 GHz)
+     - about 9,700 flops, 80 clock gates and the 24 macros
+   * - ``ring_clk``
+     - 4 ns, asynchronous to ``clk``
+     - ring node, configuration registers, ring side of the crossing
+   * - both, ``scan_shift``
+     - 10 ns
+     - every chain
+
+The ``clk`` tree enters at the west edge beside the band, runs as a trunk
+along the band, and branches up and down each bank channel. The SRAM clock
+pins hang on their own leaf nets off the channel trunk and arrive ahead of
+the bank's flops by at least 30 ps at FF (about 50 ps at SS). The advance
+covers the macros' 50 ps input hold with few delay cells and gives the read
+path the same time. It is sized to hold with the 10 ps hold uncertainty of
+B0.
+
+We build the tree to at most 90 ps of clock slew at SS, the B0 limit,
+because B0 may only resize clock buffers. Register classes with a large
+fanout (the way flag registers and the slot copies) are sized or buffered to
+90 ps as well. The advance, skew and insertion delay at SS and FF are to be
+measured on the first tree.
+
+``ring_clk`` enters on the south edge and stays in the south end of the bank
+1 channel.
+
+
+Timing Budget
+=============
+
+The table estimates each stage at SS before placement. It uses these
+figures:
+
+- flop clock to output 90 ps and setup 55 ps (scan flop in the kit's
+  slow-corner library at about 3 fF and 40 ps slew),
+- 25 ps setup uncertainty, and 5% OCV on the data path,
+- 1.2 ps per um of repeated wire on M4 to M7,
+- 30 ps per logic level and 45 ps per XOR level,
+- SRAM clock to output 240 ps and setup 55 ps, the typical-only model's
+  218 ps and 50 ps with 10% derate (estimates, since the model has no slow
+  corner),
+- the 50 ps SRAM clock advance at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 10 10
+
+   * - path
+     - main contributions (ps)
+     - total
+     - margin
+   * - ``lkN_req_*`` pins to skid buffer (e0)
+     - input budget 333, 105 um 126, hash 135, write select 30, OCV 15,
+       setup 55, uncertainty 25
+     - 719
+     - 114
+   * - e0 to e1
+     - clock to output 90, decode and grant 150, select fanout 60, field mux
+       60, 80 um to the farthest mouth 96, OCV 23, setup 55, uncertainty 25
+     - 559
+     - 274
+   * - e1 to e2 (SRAM, estimate)
+     - 90, write-data select 30, 170 um of channel 204, OCV 16, SRAM setup
+       55, advance 50, uncertainty 25
+     - 470
+     - 363
+   * - e2 to e3 (SRAM, estimate)
+     - SRAM read 240 less advance 50, fanout 40, matcher 205, DID, PASID and
+       active 30, six-slot OR 60, OCV 26, setup 55, uncertainty 25
+     - 631
+     - 202
+   * - e3 to e4
+     - 90, six levels of usable and select 180, 150 um 180, OCV 23, setup
+       55, uncertainty 25
+     - 553
+     - 280
+   * - e4 to e5
+     - 90, 184 um from bank 3's mouth 221, four-bank merge 60, OCV 19,
+       setup 55, uncertainty 25
+     - 470
+     - 363
+   * - e5 to ``lkN_rsp_*`` pins
+     - 90, wire 12, OCV 5, output budget 333, uncertainty 25
+     - 465
+     - 368
+   * - skid ready to ``lkN_req_ready``
+     - 90, 105 um 126, OCV 6, output budget 333, uncertainty 25
+     - 580
+     - 253
+   * - ``wf_*`` pins to fill buffer
+     - input budget 292, 170 um through a channel 204, hash 135, buffer
+       select 30, OCV 18, setup 55, uncertainty 25
+     - 759
+     - 74
+   * - fill check to its register
+     - 90, matcher or epoch comparison 210, clauses and slot OR 90, OCV 20,
+       setup 55, uncertainty 25
+     - 490
+     - 343
+   * - fill request to grant and mouth
+     - 90, request gate 30, grant 150, select fanout 60, field mux 60, 96,
+       OCV 24, setup 55, uncertainty 25
+     - 590
+     - 243
+   * - ``cmd_*`` pins to queue
+     - input budget 417, 20 um 24, write select 30, OCV 3, setup 55,
+       uncertainty 25
+     - 554
+     - 279
+   * - ``cmd_ready`` and ``cpl_*`` to pins
+     - 90, 24, OCV 6, output budget 417, uncertainty 25
+     - 562
+     - 271
+
+The ring ports have most of their 4 ns period and are not critical. The
+tightest rows are the fill input path, the lookup input path and the SRAM
+read stage. If placed timing shows the fill input path failing, the hash
+moves behind the fill buffer, where the request path has room for it. If it
+shows the lookup input path failing, a register at the west edge takes the
+spare cycle (section Pipeline). Placed timing at SS
+replaces every figure here (to be measured).
+
+Hold is checked at SS and FF with the A0 uncertainty, and the SRAM advance
+with that of B0. The hold-buffer area and the SLVT share are held to the
+limits of Block Implementation Specification, section Targets.
+
+
+Models
+======
+
+The ordering rules (activation against fills in flight, retire against
+lookups in flight, and the fill-drop rule) are model-checked in Murphi by
+``make model``, outside CI. One model covers the messages (lookups, misses,
+fills with epochs, descriptors, slots, waits, completions and core reset),
+and one covers the bank pipeline cycle by cycle with its tables. They have
+not run yet, so this specification records no result from them.
