@@ -1,6 +1,6 @@
 // Range-invalidation sweep engine with four translation banks and a register ring.
 module almandine_iotlb #(
-  parameter int SWEEP_SLOTS = 6
+  parameter int SWEEP_SLOTS = 8
 ) (
   // CLOCKS, RESETS AND SCAN
   input  logic         clk,

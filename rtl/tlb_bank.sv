@@ -36,9 +36,28 @@ module tlb_bank #(parameter int SLOTS = 6) (
 
   import iotlb_pkg::*;
 
+  // next bank-mouth values (e0)
+  logic                   next_lookup;
+  logic                   next_sweep;
+  logic                   next_fill;
+  logic                   next_init;
+  logic                   next_tlb_fill;
+  logic                   next_walk_set;      // walk-cache ways use the walk-cache set
+  logic [WAYS-1:0]        next_fill_ways;
+  logic [WAYS-1:0]        next_clear_ways;
+  logic [WAYS-1:0]        next_ce;
+  logic                   next_we;
+  logic [7:0]             next_set;
+  logic [7:0]             next_walk_addr;
+  entry_t                 fill_entry;
+  logic [15:0]            lfsr;
+  logic [15:0]            lfsr_stepped;
+  logic [1:0]             fill_way;
+
   // bank-mouth register (e1)
-  logic                   mouth_valid;
-  logic [2:0]             mouth_kind;
+  logic                   mouth_lookup;
+  logic                   mouth_sweep;
+  logic                   mouth_clear;
   logic                   mouth_port;
   logic [7:0]             mouth_tag;
   logic                   mouth_fault;
@@ -47,26 +66,17 @@ module tlb_bank #(parameter int SLOTS = 6) (
   logic [44:0]            mouth_vpn;
   logic [15:0]            mouth_did;
   logic [19:0]            mouth_pasid;
-  logic [1:0]             mouth_target;
-  logic [44:0]            mouth_data;
-  logic                   mouth_clear;
-  logic [WAYS-1:0]        mouth_clear_ways;
+  logic [WAYS-1:0]        mouth_fill_ways;
+  logic                   mouth_tlb_fill;
 
-  // request decode and SRAM inputs
-  logic                   mouth_lookup;
-  logic                   mouth_sweep;
-  logic                   mouth_fill;
-  logic                   mouth_init;
-  logic                   mouth_read;
-  logic                   mouth_write;
-  logic                   tlb_fill;
-  logic [WAYS-1:0]        fill_ways;
+  // SRAM inputs, registered at the bank mouth
   logic [WAYS-1:0]        way_ce;
+  logic [WAYS-1:0]        way_we;
   logic [7:0]             tlb_addr;
   logic [7:0]             walk_addr;
-  entry_t                 fill_entry;
   logic [127:0]           write_data;
-  logic [15:0]            lfsr;
+  logic                   word_gate_enable;
+  logic                   word_clk;
 
   // e2 stage
   logic                   e2_lookup;
@@ -113,13 +123,69 @@ module tlb_bank #(parameter int SLOTS = 6) (
   logic                   response_gate_enable;
   logic                   response_clk;
 
-  // BANK-MOUTH REGISTER
-  // A sweep read at e3 turns the next mouth slot into its clear. The arbiter
-  // grants nothing in that cycle, so the request fields are free to reuse.
+  // GRANT DECODE
+  // The SRAM controls are decoded here, in the grant cycle, so that the
+  // bank-mouth register drives the macros through buffers alone.
+  assign next_lookup = req_valid & (req_kind == KIND_LOOKUP);
+  assign next_sweep = req_valid & (req_kind == KIND_SWEEP);
+  assign next_fill = req_valid & (req_kind == KIND_FILL);
+  assign next_init = req_valid & (req_kind == KIND_INIT);
+  assign next_tlb_fill = req_target == 2'd0;
+  assign next_walk_set = (req_kind == KIND_LOOKUP) | (req_kind == KIND_FILL);
+
+  // FILL WAYS
+  for (genvar w = 0; w < TLB_WAYS; w++) begin : g_tlb_fill
+    assign next_fill_ways[w] = next_fill & next_tlb_fill & (fill_way == 2'(w));
+  end
+
+  assign next_fill_ways[4] = next_fill & (req_target == 2'd1);
+  assign next_fill_ways[5] = next_fill & (req_target == 2'd2);
+
+  // CLEAR WAYS
+  // A sweep read at e3 turns the next mouth cycle into its clear. The arbiter
+  // grants nothing in that cycle, so the request terms of the enables are zero.
+  assign next_clear_ways = {WAYS{e3_sweep}} & way_clear & ~e3_refilled & ~refill_at_e3;
+
+  // ENABLES AND ADDRESSES
+  // Sweeps, clears and init walk every way at the TLB set.
+  assign next_ce = {WAYS{next_lookup | next_sweep | next_init}} | next_fill_ways | next_clear_ways;
+  assign next_we = next_init | next_fill | e3_sweep;
+  assign next_set = e3_sweep ? e3_set : req_set;
+  assign next_walk_addr = e3_sweep ? e3_set : next_walk_set ? req_nwc_set : req_set;
+
+  // FILL ENTRY
+  // Walk-cache entries are stored as 2 MB pages of their region.
+  assign fill_entry.spare = 1'b0;
+  assign fill_entry.ppn = req_data[39:0];
+  assign fill_entry.vpn = {req_vpn[44:9], req_vpn[8:0] & {9{next_tlb_fill}}};
+  assign fill_entry.pasid = req_pasid;
+  assign fill_entry.did = req_did;
+  assign fill_entry.perm = req_data[42:40];
+  assign fill_entry.size = next_tlb_fill ? req_data[44:43] : 2'd1;
+  assign fill_entry.valid = 1'b1;
+
+  // REPLACEMENT LFSR
+  // The LFSR steps on a TLB fill at the mouth, one cycle after its grant. A
+  // fill granted right behind it takes the way of the stepped value, so the
+  // grant path never reaches the LFSR itself.
+  assign mouth_tlb_fill = |mouth_fill_ways[TLB_WAYS-1:0];
+  assign lfsr_stepped = {lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]};
+  assign fill_way = mouth_tlb_fill ? lfsr_stepped[1:0] : lfsr[1:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      mouth_valid <= 1'b0;
-      mouth_kind <= KIND_NONE;
+      lfsr <= 16'hACE1;
+    end else if (mouth_tlb_fill) begin
+      lfsr <= lfsr_stepped;
+    end
+  end
+
+  // BANK-MOUTH REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mouth_lookup <= 1'b0;
+      mouth_sweep <= 1'b0;
+      mouth_clear <= 1'b0;
       mouth_port <= 1'b0;
       mouth_tag <= '0;
       mouth_fault <= 1'b0;
@@ -128,69 +194,59 @@ module tlb_bank #(parameter int SLOTS = 6) (
       mouth_vpn <= '0;
       mouth_did <= '0;
       mouth_pasid <= '0;
-      mouth_target <= '0;
-      mouth_data <= '0;
-      mouth_clear <= 1'b0;
-      mouth_clear_ways <= '0;
+      mouth_fill_ways <= '0;
     end else begin
-      mouth_valid <= req_valid;
-      mouth_kind <= req_kind;
+      mouth_lookup <= next_lookup;
+      mouth_sweep <= next_sweep;
+      mouth_clear <= e3_sweep;
       mouth_port <= req_port;
       mouth_tag <= req_tag;
       mouth_fault <= req_fault;
-      mouth_set <= e3_sweep ? e3_set : req_set;
+      mouth_set <= next_set;
       mouth_nwc_set <= req_nwc_set;
       mouth_vpn <= req_vpn;
       mouth_did <= req_did;
       mouth_pasid <= req_pasid;
-      mouth_target <= req_target;
-      mouth_data <= req_data;
-      mouth_clear <= e3_sweep;
-      mouth_clear_ways <= way_clear & ~e3_refilled & ~refill_at_e3;
+      mouth_fill_ways <= next_fill_ways;
     end
   end
 
-  // REQUEST DECODE
-  assign mouth_lookup = mouth_valid & (mouth_kind == KIND_LOOKUP);
-  assign mouth_sweep = mouth_valid & (mouth_kind == KIND_SWEEP);
-  assign mouth_fill = mouth_valid & (mouth_kind == KIND_FILL);
-  assign mouth_init = mouth_valid & (mouth_kind == KIND_INIT);
-  assign mouth_read = mouth_lookup | mouth_sweep;
-  assign mouth_write = mouth_init | mouth_fill | mouth_clear;
-  assign tlb_fill = mouth_target == 2'd0;
-
-  // WAY ENABLES
-  for (genvar w = 0; w < TLB_WAYS; w++) begin : g_tlb_fill
-    assign fill_ways[w] = mouth_fill & tlb_fill & (lfsr[1:0] == 2'(w));
-  end
-
-  assign fill_ways[4] = mouth_fill & (mouth_target == 2'd1);
-  assign fill_ways[5] = mouth_fill & (mouth_target == 2'd2);
-  assign way_ce = {WAYS{mouth_read | mouth_init}} | fill_ways | ({WAYS{mouth_clear}} & mouth_clear_ways);
-
-  // ADDRESSES
-  // Sweeps, clears and init walk every way at the TLB set.
-  assign tlb_addr = mouth_set;
-  assign walk_addr = (mouth_lookup | mouth_fill) ? mouth_nwc_set : mouth_set;
-
-  // WRITE DATA
-  // Walk-cache entries are stored as 2 MB pages of their region.
-  assign fill_entry.spare = 1'b0;
-  assign fill_entry.ppn = mouth_data[39:0];
-  assign fill_entry.vpn = {mouth_vpn[44:9], mouth_vpn[8:0] & {9{tlb_fill}}};
-  assign fill_entry.pasid = mouth_pasid;
-  assign fill_entry.did = mouth_did;
-  assign fill_entry.perm = mouth_data[42:40];
-  assign fill_entry.size = tlb_fill ? mouth_data[44:43] : 2'd1;
-  assign fill_entry.valid = 1'b1;
-  assign write_data = fill_entry & {ENTRY_W{mouth_fill}};
-
-  // REPLACEMENT LFSR
+  // The SRAM side has registers of its own, apart from the pipeline copies
+  // above, so their nets carry the macro pins and nothing else.
   always_ff @(posedge clk) begin
     if (rst) begin
-      lfsr <= 16'hACE1;
-    end else if (mouth_fill & tlb_fill) begin
-      lfsr <= {lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]};
+      way_ce <= '0;
+      way_we <= '0;
+      tlb_addr <= '0;
+      walk_addr <= '0;
+    end else begin
+      way_ce <= next_ce;
+      way_we <= {WAYS{next_we}};
+      tlb_addr <= next_set;
+      walk_addr <= next_walk_addr;
+    end
+  end
+
+  // WRITE WORD
+  // The word loads only for a write and holds through reads, so the data pins
+  // stay still. Init and clear select the zero word, not the fill grant, so the
+  // late grant drives the gate's enable and none of the 128 data bits.
+  assign word_gate_enable = next_fill | next_init | e3_sweep | rst;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_gate_enable),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (rst) begin
+      write_data <= '0;
+    end else if (next_init | e3_sweep) begin
+      write_data <= '0;
+    end else begin
+      write_data <= fill_entry;
     end
   end
 
@@ -198,8 +254,8 @@ module tlb_bank #(parameter int SLOTS = 6) (
   // A fill granted in the two cycles after a sweep read can replace an entry
   // that the read found matching. Its way is left out of the clear, because
   // the new entry passed the fill check against the same slots.
-  assign refill_at_e2 = fill_ways & {{2{walk_addr == e2_set}}, {4{tlb_addr == e2_set}}};
-  assign refill_at_e3 = fill_ways & {{2{walk_addr == e3_set}}, {4{tlb_addr == e3_set}}};
+  assign refill_at_e2 = mouth_fill_ways & {{2{mouth_nwc_set == e2_set}}, {4{mouth_set == e2_set}}};
+  assign refill_at_e3 = mouth_fill_ways & {{2{mouth_nwc_set == e3_set}}, {4{mouth_set == e3_set}}};
 
   // E2 STAGE
   always_ff @(posedge clk) begin
@@ -311,7 +367,7 @@ module tlb_bank #(parameter int SLOTS = 6) (
     .rst            (rst),
     .scan_en        (scan_en),
     .ce             (way_ce[0]),
-    .we             (mouth_write),
+    .we             (way_we[0]),
     .addr           (tlb_addr),
     .wdata          (write_data),
     .capture        (e2_read),
@@ -332,7 +388,7 @@ module tlb_bank #(parameter int SLOTS = 6) (
     .rst            (rst),
     .scan_en        (scan_en),
     .ce             (way_ce[1]),
-    .we             (mouth_write),
+    .we             (way_we[1]),
     .addr           (tlb_addr),
     .wdata          (write_data),
     .capture        (e2_read),
@@ -353,7 +409,7 @@ module tlb_bank #(parameter int SLOTS = 6) (
     .rst            (rst),
     .scan_en        (scan_en),
     .ce             (way_ce[2]),
-    .we             (mouth_write),
+    .we             (way_we[2]),
     .addr           (tlb_addr),
     .wdata          (write_data),
     .capture        (e2_read),
@@ -374,7 +430,7 @@ module tlb_bank #(parameter int SLOTS = 6) (
     .rst            (rst),
     .scan_en        (scan_en),
     .ce             (way_ce[3]),
-    .we             (mouth_write),
+    .we             (way_we[3]),
     .addr           (tlb_addr),
     .wdata          (write_data),
     .capture        (e2_read),
@@ -397,7 +453,7 @@ module tlb_bank #(parameter int SLOTS = 6) (
     .rst            (rst),
     .scan_en        (scan_en),
     .ce             (way_ce[5]),
-    .we             (mouth_write),
+    .we             (way_we[5]),
     .addr           (walk_addr),
     .wdata          (write_data),
     .capture        (e2_read),
@@ -418,7 +474,7 @@ module tlb_bank #(parameter int SLOTS = 6) (
     .rst            (rst),
     .scan_en        (scan_en),
     .ce             (way_ce[4]),
-    .we             (mouth_write),
+    .we             (way_we[4]),
     .addr           (walk_addr),
     .wdata          (write_data),
     .capture        (e2_read),
@@ -495,5 +551,11 @@ module tlb_bank #(parameter int SLOTS = 6) (
     (mouth_clear && |way_ce) |-> ($past(mouth_sweep, 3) && tlb_addr == $past(tlb_addr, 3) && walk_addr == $past(walk_addr, 3)));
 
   clear_follows_read: assert property (@(posedge clk) disable iff (rst) $past(mouth_sweep, 3) |-> mouth_clear);
+
+  fill_way_from_lfsr: assert property (@(posedge clk) disable iff (rst)
+    mouth_tlb_fill |-> mouth_fill_ways[TLB_WAYS-1:0] == TLB_WAYS'(1 << lfsr[1:0]));
+
+  write_zero_unless_fill: assert property (@(posedge clk) disable iff (rst)
+    (|(way_ce & way_we) && mouth_fill_ways == '0) |-> write_data == '0);
 
 endmodule
