@@ -57,7 +57,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 6,
+    "seconds": 11,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=sweep +seed=1",
@@ -70,7 +70,7 @@
       "+test=ring +seed=1",
       "+test=scan +seed=1",
       "+test=fills +seed=2",
-      "+test=ranges +seed=2"
+      "+test=matchers +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1254,6 +1254,7 @@ package iotlb_model_pkg;
     realtime core_low_to[$];
     real core_period_ns, ring_period_ns;
     realtime err_latency_max;
+    longint last_counter_low;   // lower bound of the last counter read answered
 
     function new(iotlb_model core_model);
       core = core_model;
@@ -1261,6 +1262,7 @@ package iotlb_model_pkg;
       frames_sent = 0;
       frames_checked = 0;
       err_latency_max = 0;
+      last_counter_low = 0;
       reset();
     endfunction
 
@@ -1444,12 +1446,21 @@ package iotlb_model_pkg;
         error($sformatf("RESP_OK %h %h to %h %h, RESP_ERR was due", header, payload, frame.header, frame.payload));
         return;
       end
-      if (frame.is_clear) frame.clear.certain = 1;
+      if (frame.is_clear) begin
+        longint latest;
+        // The core clears before it raises ack, and the ring side answers only once its two-flop synchronizer
+        // has taken ack, so the clear lies two ring periods or more before the answer was offered.
+        latest = first_cycle - longint'($ceil(2.0 * ring_period_ns / core_period_ns));
+        if (latest < frame.clear.c0) latest = frame.clear.c0;
+        if (latest < frame.clear.c1) frame.clear.c1 = latest;
+        frame.clear.certain = 1;
+      end
       if (frame.payload_exact && payload != frame.ok_payload)
         error($sformatf("answer payload %h to %h %h, expected %h", payload, frame.header, frame.payload, frame.ok_payload));
       if (frame.is_counter) begin
         longint low, high;
         core.counter_bounds(frame.counter, frame.header_cycle, first_cycle, low, high);
+        last_counter_low = low;
         if (longint'(payload) < low || longint'(payload) > high)
           error($sformatf("COUNTER%0d read %0d, expected %0d..%0d (edges %0d..%0d)", frame.counter, payload, low, high,
                           frame.header_cycle, first_cycle));

@@ -105,6 +105,12 @@ module almandine_iotlb_tb;
     logic [15:0] did;
     logic [19:0] pasid;
     longint not_before;
+    bit check_status;          // the response must carry status and data below
+    logic [2:0] status;
+    logic [44:0] data;
+    bit check_epoch;
+    logic [31:0] epoch;
+    int latency;               // exact latency in cycles, 0 for any
   } lookup_item_t;
 
   typedef struct {
@@ -129,6 +135,18 @@ module almandine_iotlb_tb;
     logic [15:0] did;
     logic [19:0] pasid;
   } address_t;
+
+  // one entry of the matcher test and its expected answer
+  typedef struct {
+    address_t address;
+    logic [1:0] target;
+    logic [44:0] data;
+    bit in_range;
+    int flip;                  // VPN bit flipped against the base, -1 for none
+    int bank;
+    int set;                   // TLB set, or walk-cache set for the walk-cache targets
+    int way;
+  } probe_t;
 
   // SETTINGS
   string test_name;
@@ -156,10 +174,13 @@ module almandine_iotlb_tb;
   logic [3:0] ready_seen;
 
   lookup_item_t lk_queue [2][$];
+  lookup_item_t lk_current [2];
+  lookup_item_t lk_expected [2][int];   // by tag, from acceptance to response
   bit lk_busy [2];
   bit lk_fire [2];
   logic [7:0] lk_tag_next [2];
   int lk_mode;                 // 0 queue only, 1 random traffic, 2 bank stripes, 3 one bank
+  logic [1:0] lk_ports;        // ports that take part in the random traffic
   int lk_valid_percent;
   int lk_hot_bank;
   longint lk_accepts [2];
@@ -214,6 +235,11 @@ module almandine_iotlb_tb;
   bit chains_present;
   bit outputs_unjudged;
   int run_errors;
+
+  // matcher test plan, one descriptor at a time
+  bit used_sets [int];         // TLB sets by bank * SETS + set
+  bit used_vpns [longint];     // VPNs of the lookups
+  bit walk_tags [longint];     // bank and region of the walk-cache entries
 
   // REPORTING
   function automatic void fail(string message);
@@ -312,6 +338,84 @@ module almandine_iotlb_tb;
     return desc.encode() | {7'($urandom()), 121'b0};
   endfunction
 
+  // MATCHER TEST HELPERS
+  function automatic longint walk_tag(int bank, logic [44:0] vpn);
+    return longint'({2'(bank), vpn[44:9]});
+  endfunction
+
+  // A VPN with the bits of template outside free, in a TLB set not used yet, in the wanted bank when it can be had
+  function automatic bit place_tlb(logic [44:0] template, logic [44:0] free, int bank, bit avoid_walk, output logic [44:0] vpn);
+    for (int attempt = 0; attempt < 600; attempt++) begin
+      logic [44:0] trial;
+      int key;
+      trial = (template & ~free) | (45'(random64()) & free);
+      if (attempt < 400 && bank_of(trial) != bank) continue;
+      key = bank_of(trial) * SETS + set_of(trial);
+      if (used_sets.exists(key) || used_vpns.exists(longint'(trial))) continue;
+      if (avoid_walk && walk_tags.exists(walk_tag(bank_of(trial), trial))) continue;
+      vpn = trial;
+      used_sets[key] = 1;
+      used_vpns[longint'(trial)] = 1;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Walk-cache entries keep VPN bits 44:9, so the low bits of the fill pick the bank alone.
+  function automatic bit place_walk(logic [44:0] template, int bank, output logic [44:0] vpn);
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      logic [44:0] trial;
+      logic [9:0] fold;
+      trial = {template[44:9], 9'($urandom())};
+      fold = fold10({template[44:9], 9'b0});
+      trial[1:0] = 2'(bank) ^ fold[1:0];
+      if (used_vpns.exists(longint'(trial))) continue;
+      vpn = trial;
+      used_vpns[longint'(trial)] = 1;
+      walk_tags[walk_tag(bank, trial)] = 1;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic probe_t make_probe(logic [1:0] target, logic [44:0] vpn, logic [15:0] did, logic [19:0] pasid,
+                                        logic [1:0] size, int flip, bit in_range);
+    probe_t probe;
+    probe.address.iova = iova_of(vpn, 12'($urandom()));
+    probe.address.did = did;
+    probe.address.pasid = pasid;
+    probe.target = target;
+    probe.data = {size, 3'($urandom()), 40'(random64())};
+    probe.in_range = in_range;
+    probe.flip = flip;
+    probe.bank = bank_of(vpn);
+    probe.set = (target == TARGET_TLB) ? set_of(vpn) : wc_set_of(vpn);
+    probe.way = (target == TARGET_S1) ? 4 : (target == TARGET_S2) ? 5 : -1;
+    return probe;
+  endfunction
+
+  function automatic void fill_probe(probe_t probe);
+    fill_item_t item;
+    item.target = probe.target;
+    item.iova = probe.address.iova;
+    item.did = probe.address.did;
+    item.pasid = probe.address.pasid;
+    item.data = probe.data;
+    item.epoch = 32'(model.epoch_certain(cycle));
+    item.snapshot = cycle;
+    item.not_before = 0;
+    item.keep = 0;
+    push_fill(item);
+  endfunction
+
+  function automatic void lookup_probe(int port, probe_t probe, logic [31:0] epoch, longint not_before = 0);
+    logic [2:0] status;
+    logic [44:0] data;
+    status = probe.in_range ? ST_MISS : probe.target == TARGET_S1 ? ST_WALK_S1 : probe.target == TARGET_S2 ? ST_WALK_S2 : ST_HIT;
+    data = (probe.target == TARGET_TLB) ? probe.data : {2'd1, probe.data[42:0]};
+    lookup_expect(port, probe.address, status, data, epoch, not_before);
+  endfunction
+
   // STIMULUS QUEUES
   function automatic void lookup(int port, logic [63:0] iova, logic [15:0] did, logic [19:0] pasid, longint not_before = 0);
     lookup_item_t item;
@@ -319,7 +423,25 @@ module almandine_iotlb_tb;
     item.did = did;
     item.pasid = pasid;
     item.not_before = not_before;
+    item.check_status = 0;
+    item.check_epoch = 0;
+    item.latency = 0;
     lk_queue[port].push_back(item);
+  endfunction
+
+  function automatic void lookup_expect(int port, address_t address, logic [2:0] status, logic [44:0] data, logic [31:0] epoch,
+                                        longint not_before = 0);
+    lookup_address(port, address, not_before);
+    lk_queue[port][lk_queue[port].size() - 1].check_status = 1;
+    lk_queue[port][lk_queue[port].size() - 1].status = status;
+    lk_queue[port][lk_queue[port].size() - 1].data = (status == ST_MISS) ? '0 : data;
+    lk_queue[port][lk_queue[port].size() - 1].check_epoch = 1;
+    lk_queue[port][lk_queue[port].size() - 1].epoch = epoch;
+  endfunction
+
+  function automatic void lookup_timed(int port, address_t address, int latency, longint not_before = 0);
+    lookup_address(port, address, not_before);
+    lk_queue[port][lk_queue[port].size() - 1].latency = latency;
   endfunction
 
   function automatic void lookup_address(int port, address_t address, longint not_before = 0);
@@ -436,6 +558,8 @@ module almandine_iotlb_tb;
       seen_core_reset = 1;
       model.reset_begin(cycle);
       walker_drop();
+      lk_expected[0].delete();
+      lk_expected[1].delete();
     end
     if (!low && seen_core_reset) begin
       seen_core_reset = 0;
@@ -478,6 +602,18 @@ module almandine_iotlb_tb;
     if (scan_en && scan_out !== 4'b0) chains_present = 1;
   end
 
+  function automatic void judge_lookup(lookup_record response, lookup_item_t want);
+    int latency;
+    latency = int'(response.responded - response.accepted);
+    if (want.check_status && (response.status !== want.status || response.data !== want.data))
+      fail($sformatf("%s: answered %s data %h, expected %s data %h", response.describe(), status_name(response.status),
+                     response.data, status_name(want.status), want.data));
+    if (want.check_epoch && response.epoch !== want.epoch)
+      fail($sformatf("%s: rsp_epoch %0d, expected %0d", response.describe(), response.epoch, want.epoch));
+    if (want.latency > 0 && latency != want.latency)
+      fail($sformatf("%s: answered after %0d cycles, expected exactly %0d", response.describe(), latency, want.latency));
+  endfunction
+
   function automatic void walker_drop();
     fill_item_t kept [$];
     foreach (wf_queue[i]) if (wf_queue[i].keep) kept.push_back(wf_queue[i]);
@@ -514,9 +650,15 @@ module almandine_iotlb_tb;
         if ($isunknown({lk_rsp_status[p], lk_rsp_tag[p], lk_rsp_data[p], lk_rsp_epoch[p]}))
           fail($sformatf("lk%0d response fields unknown while rsp_valid", p));
         response = model.lookup_response(cycle, p, lk_rsp_status[p], lk_rsp_tag[p], lk_rsp_data[p], lk_rsp_epoch[p]);
+        if (response != null && lk_expected[p].exists(int'(response.tag))) begin
+          judge_lookup(response, lk_expected[p][int'(response.tag)]);
+          lk_expected[p].delete(int'(response.tag));
+        end
         walker_response(response);
       end
       if (lk_fire[p]) begin
+        if (lk_current[p].check_status || lk_current[p].check_epoch || lk_current[p].latency > 0)
+          lk_expected[p][int'(lk_req_tag[p])] = lk_current[p];
         void'(model.lookup_accept(cycle, p, lk_req_tag[p], lk_req_iova[p], lk_req_did[p], lk_req_pasid[p]));
         accepted++;
         lk_accepts[p]++;
@@ -563,7 +705,7 @@ module almandine_iotlb_tb;
       item = lk_queue[port].pop_front();
       return 1;
     end
-    if (lk_mode == 0 || $urandom_range(99) >= lk_valid_percent) return 0;
+    if (lk_mode == 0 || !lk_ports[port] || $urandom_range(99) >= lk_valid_percent) return 0;
     case (lk_mode)
       1: begin
         if (working.size() > 0 && $urandom_range(99) >= fresh_percent) address = working[$urandom_range(working.size() - 1)];
@@ -590,6 +732,9 @@ module almandine_iotlb_tb;
     item.did = address.did;
     item.pasid = address.pasid;
     item.not_before = 0;
+    item.check_status = 0;
+    item.check_epoch = 0;
+    item.latency = 0;
     return 1;
   endfunction
 
@@ -602,6 +747,7 @@ module almandine_iotlb_tb;
       end
       if (!lk_busy[p] && next_lookup(p, item)) begin
         lk_busy[p] = 1;
+        lk_current[p] = item;
         lk_req_iova[p] = item.iova;
         lk_req_did[p] = item.did;
         lk_req_pasid[p] = item.pasid;
@@ -1086,6 +1232,288 @@ module almandine_iotlb_tb;
     foreach (sizes_seen[i]) if (sizes_seen[i] == 0) fail($sformatf("no entry of page size code %0d was tested", i));
   endtask
 
+  // TEST: MATCHERS
+  task automatic test_matchers();
+    int small_sizes [$];
+    int large_sizes [$];
+    int whole_sizes [SLOTS] = '{45, 46, 47, 49, 53, 57, 61, 63};
+    int schedule [SLOTS][8];
+    int seen [SLOTS][BANKS][WAYS];
+    int inside_total, outside_total, during_total, fillers;
+    int dropped_before;
+    longint started;
+    walker_on = 0;
+    traffic_off();
+    cpl_ready_percent = 100;
+    started = cycle;
+
+    // SIZE SCHEDULE
+    // Banks rotate with the pass, so passes p and p + 4 of a slot put each bit in the same banks, once under a
+    // small range and once under a large one. One such pair of every slot is size 0 with a whole-space size.
+    for (int v = 1; v <= 22; v++) small_sizes.push_back(v);
+    small_sizes.push_back(11);
+    small_sizes.push_back(19);
+    for (int v = 23; v <= 44; v++) large_sizes.push_back(v);
+    large_sizes.push_back(27);
+    large_sizes.push_back(35);
+    for (int s = 0; s < SLOTS; s++) begin
+      int extreme;
+      int next;
+      extreme = (s + s / 4) % 4;
+      next = 0;
+      for (int p = 0; p < 4; p++)
+        if (p == extreme) begin
+          schedule[s][p] = 0;
+          schedule[s][p + 4] = whole_sizes[s];
+        end else begin
+          schedule[s][p] = small_sizes[s + 8 * next];
+          schedule[s][p + 4] = large_sizes[s + 8 * next];
+          next++;
+        end
+    end
+    foreach (seen[s, b, w]) seen[s][b][w] = 0;
+    inside_total = 0;
+    outside_total = 0;
+    during_total = 0;
+    fillers = 0;
+
+    for (int round = 0; round < 8 * SLOTS; round++) begin
+      int slot, pass, size_log2, base_bank;
+      logic [44:0] base;
+      logic [15:0] did;
+      logic [19:0] pasid;
+      bit global_match;
+      inval_desc range;
+      probe_t probes [$];
+      int fixed [BANKS][$];
+      int flexible [BANKS][$];
+      int order [BANKS][$];
+      int walk_order [$];
+      logic [3:0] ways_taken [int];
+      logic [31:0] epoch;
+      int during_sweep;
+
+      slot = round % SLOTS;
+      pass = round / SLOTS;
+      size_log2 = schedule[slot][pass];
+      base_bank = (pass + slot) % BANKS;
+      did = 16'h1000 + 16'(round);
+      pasid = 20'($urandom());
+      global_match = round % 3 == 1;
+      base = vpn_for(base_bank, $urandom_range(SETS - 1), random64());
+      range = new();
+      range.base = base;
+      range.size_log2 = 6'(size_log2);
+      range.did = did;
+      range.pasid = pasid;
+      range.global_match = global_match;
+      used_sets.delete();
+      used_vpns.delete();
+      walk_tags.delete();
+      probes.delete();
+      walk_order.delete();
+      ways_taken.delete();
+      for (int b = 0; b < BANKS; b++) begin
+        fixed[b].delete();
+        flexible[b].delete();
+        order[b].delete();
+      end
+      if (model.descs.size() != round) fail($sformatf("%0d descriptors before round %0d, so slots leave the ring order", model.descs.size(), round));
+
+      // 4 KB PAGES
+      // The five pages of one fold position share a set of four TLB ways, so one of them waits for a later turn.
+      for (int j = 0; j < 45; j++) begin
+        logic [44:0] vpn;
+        int fold_bit;
+        fold_bit = j % 10;
+        if (fold_bit < 5 && j / 10 == (pass + fold_bit) % 5) continue;
+        vpn = base ^ (45'd1 << j);
+        probes.push_back(make_probe(TARGET_TLB, vpn, did, pasid, 2'd0, j, j < size_log2));
+        fixed[bank_of(vpn)].push_back(probes.size() - 1);
+        used_sets[bank_of(vpn) * SETS + set_of(vpn)] = 1;
+        used_vpns[longint'(vpn)] = 1;
+      end
+
+      // DOMAIN AND PASID
+      probes.push_back(make_probe(TARGET_TLB, base, did, pasid, 2'd0, -1, 1));
+      probes.push_back(make_probe(TARGET_TLB, base, did ^ (16'd1 << (round % 16)), pasid, 2'd0, -1, 0));
+      probes.push_back(make_probe(TARGET_TLB, base, did, pasid ^ (20'd1 << (round % 20)), 2'd0, -1, global_match));
+      for (int i = 0; i < 3; i++) fixed[base_bank].push_back(probes.size() - 1 - i);
+      used_sets[base_bank * SETS + set_of(base)] = 1;
+      used_vpns[longint'(base)] = 1;
+
+      // WALK-CACHE ENTRIES
+      // Flips from bit 9 up fold onto eight walk-cache sets, four or five to a set. The members of a set go to
+      // different banks, and the fifth one, the first or the last by turn, is left out.
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [1:0] target;
+        target = kind == 0 ? TARGET_S1 : TARGET_S2;
+        for (int j = 9; j < 45; j++) begin
+          logic [44:0] vpn;
+          int group, member;
+          group = (j - 9) % 8;
+          member = (j - 9) / 8;
+          if (group < 4 && member == (pass % 2 == 0 ? 0 : 4)) continue;
+          if (!place_walk(base ^ (45'd1 << j), (member + group + pass + 2 * kind + 1) % BANKS, vpn))
+            fail($sformatf("no lookup address left for a walk-cache entry of bit %0d", j));
+          probes.push_back(make_probe(target, vpn, did, pasid, 2'($urandom()), j, j < size_log2));
+          walk_order.push_back(probes.size() - 1);
+        end
+        // the base's own region, once per bank
+        for (int b = 0; b < BANKS; b++) begin
+          logic [44:0] vpn;
+          int j;
+          j = (b + 4 * kind + pass) % 9;
+          if (!place_walk(base ^ (45'd1 << j), b, vpn)) fail("no lookup address left for a walk-cache entry of the base region");
+          probes.push_back(make_probe(target, vpn, did, pasid, 2'($urandom()), j, 1));
+          walk_order.push_back(probes.size() - 1);
+        end
+      end
+
+      // 2 MB AND 1 GB PAGES
+      // Bits below the page size take part in no range check, so they place the entry in a set of its own.
+      for (int kind = 0; kind < 2; kind++) begin
+        int page_log2;
+        logic [44:0] free;
+        page_log2 = kind == 0 ? 9 : 18;
+        free = (45'd1 << page_log2) - 45'd1;
+        for (int j = 0; j < 45; j++) begin
+          logic [44:0] vpn;
+          logic [1:0] size;
+          size = kind == 0 ? 2'd1 : (j + round) % 2 == 0 ? 2'd2 : 2'd3;
+          if (!place_tlb(base ^ (45'd1 << j), free & ~(45'd1 << j), (j + pass + 2 * kind) % BANKS, kind == 1, vpn))
+            fail($sformatf("no free TLB set for a %0s entry of bit %0d", kind == 0 ? "2 MB" : "1 GB", j));
+          probes.push_back(make_probe(TARGET_TLB, vpn, did, pasid, size, j, j < size_log2 || j < page_log2));
+          flexible[bank_of(vpn)].push_back(probes.size() - 1);
+        end
+      end
+
+      // the probes' own rule against the model's
+      foreach (probes[i]) begin
+        logic [44:0] vpn;
+        logic [1:0] size;
+        vpn = probes[i].address.iova[56:12];
+        size = probes[i].data[44:43];
+        if (probes[i].target != TARGET_TLB) begin
+          vpn[8:0] = 9'b0;
+          size = 2'd1;
+        end
+        if (range.covers(vpn, size, probes[i].address.did, probes[i].address.pasid) != probes[i].in_range)
+          fail($sformatf("round %0d: probe of bit %0d target %0d is %0s by its flip but not by the range rule", round,
+                         probes[i].flip, probes[i].target, probes[i].in_range ? "inside" : "outside"));
+      end
+
+      // TLB FILL ORDER
+      // The model's copy of each bank's LFSR gives the way of every coming fill. A 4 KB page goes where its set
+      // still has that way free, and a 2 MB or 1 GB page takes the turns that none of them can use.
+      for (int b = 0; b < BANKS; b++) begin
+        int ahead;
+        if (model.next_tlb_way(b, 0) < 0) fail($sformatf("bank %0d LFSR not known exactly; the fill plan would be a guess", b));
+        ahead = 0;
+        while (fixed[b].size() > 0) begin
+          int way, pick;
+          way = model.next_tlb_way(b, ahead);
+          pick = -1;
+          foreach (fixed[b][i]) begin
+            int key;
+            key = b * SETS + probes[fixed[b][i]].set;
+            if (!ways_taken.exists(key)) ways_taken[key] = 4'b0;
+            if (!ways_taken[key][way]) begin
+              pick = i;
+              break;
+            end
+          end
+          if (pick >= 0) begin
+            int index;
+            index = fixed[b][pick];
+            fixed[b].delete(pick);
+            ways_taken[b * SETS + probes[index].set][way] = 1'b1;
+            probes[index].way = way;
+            order[b].push_back(index);
+          end else if (flexible[b].size() > 0) begin
+            probes[flexible[b][0]].way = way;
+            order[b].push_back(flexible[b].pop_front());
+          end else begin
+            order[b].push_back(-1);
+          end
+          ahead++;
+        end
+        while (flexible[b].size() > 0) begin
+          probes[flexible[b][0]].way = model.next_tlb_way(b, ahead);
+          order[b].push_back(flexible[b].pop_front());
+          ahead++;
+        end
+      end
+
+      // FILLS
+      dropped_before = model.fills_dropped;
+      begin
+        int next [BANKS];
+        int walk_next;
+        bit more;
+        foreach (next[b]) next[b] = 0;
+        walk_next = 0;
+        more = 1;
+        while (more) begin
+          more = 0;
+          for (int b = 0; b < BANKS; b++)
+            if (next[b] < order[b].size()) begin
+              int index;
+              index = order[b][next[b]];
+              next[b]++;
+              more = 1;
+              if (index >= 0) fill_probe(probes[index]);
+              else begin
+                probe_t filler;
+                logic [44:0] vpn;
+                if (!place_tlb(random64(), {45{1'b1}}, b, 0, vpn)) fail("no free TLB set for a filler");
+                filler = make_probe(TARGET_TLB, vpn, 16'h0F0F, 20'h0, 2'd0, -1, 0);
+                fill_probe(filler);
+                fillers++;
+              end
+            end
+          if (walk_next < walk_order.size()) begin
+            fill_probe(probes[walk_order[walk_next]]);
+            walk_next++;
+            more = 1;
+          end
+        end
+      end
+      wait_fills_done();
+      if (model.fills_dropped != dropped_before) fail($sformatf("round %0d: %0d fills dropped with no slot active", round, model.fills_dropped - dropped_before));
+
+      // ACTIVATION AND LOOKUPS AHEAD OF THE CURSOR
+      // Every pass ends at the set where it began, so each bank's cursor stands at set 0 when the descriptor
+      // activates and reads about one set in two cycles. Sets from 160 up are still ahead of it here.
+      command(descriptor(base, size_log2, did, pasid, global_match, 1));
+      wait_commands_done();
+      epoch = 32'(model.descs.size());
+      during_sweep = 0;
+      foreach (probes[i])
+        if (probes[i].set >= 160 && during_sweep < 24 && i % 3 == round % 3) begin
+          lookup_probe(during_sweep % 2, probes[i], epoch, cycle + 2);
+          during_sweep++;
+        end
+      during_total += during_sweep;
+
+      // LOOKUPS AFTER THE WAIT
+      wait_completions(4000);
+      foreach (probes[i]) begin
+        lookup_probe(i % 2, probes[i], epoch);
+        seen[slot][probes[i].bank][probes[i].way]++;
+        if (probes[i].in_range) inside_total++;
+        else outside_total++;
+      end
+      wait_lookups_done();
+      wait_checked();
+    end
+
+    foreach (seen[s, b, w])
+      if (seen[s][b][w] == 0) fail($sformatf("slot %0d never had an entry in bank %0d way %0d", s, b, w));
+    $display("matchers: %0d descriptors on %0d slots, %0d entries inside and %0d outside, %0d looked up during the sweep, %0d filler fills, %0d cycles",
+             8 * SLOTS, SLOTS, inside_total, outside_total, during_total, fillers, cycle - started);
+  endtask
+
   // TEST: CONFLICTS
   task automatic test_conflicts();
     address_t a_entry, b_entry;
@@ -1186,6 +1614,52 @@ module almandine_iotlb_tb;
     traffic_off();
     wait_quiet();
     model.latency_limit = 400;
+
+    // banks done with every active slot grant at once while a stream holds another bank's sweep back
+    walker_on = 0;
+    begin
+      address_t resident [$];
+      for (int i = 0; i < 4 * BANKS; i++) begin
+        address_t x;
+        x = address_in_bank(i % BANKS);
+        fill_now(TARGET_TLB, x);
+        resident.push_back(x);
+      end
+      wait_fills_done();
+      foreach (resident[i]) lookup_address(i % 2, resident[i]);
+      wait_lookups_done();
+      for (int turn = 0; turn < 2; turn++) begin
+        int completions_before;
+        int measured;
+        longint activated;
+        lk_hot_bank = turn == 0 ? 0 : 3;
+        lk_ports = 2'b01;
+        lk_mode = 3;
+        lk_valid_percent = 100;
+        cycles(20);
+        completions_before = completions_seen;
+        for (int i = 0; i < SLOTS; i++) command(descriptor(45'($urandom()), 0, 16'hD00D, 20'h0, 0, i == SLOTS - 1));
+        wait_commands_done();
+        activated = model.descs[model.descs.size() - 1].accepted + 1;
+        // An idle bank reads a set every two cycles, so its passes end 512 cycles after the last activation.
+        // The streamed bank reads only every fourth cycle and keeps its slots active past 1000 cycles.
+        while (cycle < activated + 600) @(posedge clk);
+        measured = 0;
+        for (int i = 0; measured < 30; i++)
+          if (bank_of(resident[i % resident.size()].iova[56:12]) != lk_hot_bank) begin
+            lookup_timed(1, resident[i % resident.size()], 6, cycle + 7 * measured);
+            measured++;
+          end
+        while (lk_queue[1].size() > 0 || lk_busy[1] || model.outstanding[1].size() > 0) @(posedge clk);
+        if (completions_seen != completions_before)
+          fail($sformatf("bank %0d finished its sweep before the other banks were measured; the case is not covered", lk_hot_bank));
+        $display("conflicts: 30 lookups timed while bank %0d swept under a stream, %0d cycles after the last activation",
+                 lk_hot_bank, cycle - activated);
+        traffic_off();
+        lk_ports = 2'b11;
+        wait_quiet();
+      end
+    end
   endtask
 
   // TEST: FILLS
@@ -1690,6 +2164,33 @@ module almandine_iotlb_tb;
     for (int k = 0; k < 8; k++) ring_read(REG_COUNTER0 + 8'(k));
     wait_ring_idle();
 
+    // clear at two lookups a cycle, read at once: the read holds every lookup after the clear's latest edge
+    traffic_off();
+    wait_quiet();
+    lk_mode = 2;
+    lk_valid_percent = 100;
+    fresh_percent = 100;
+    cycles(20);
+    begin
+      longint smallest;
+      smallest = NEVER;
+      for (int i = 0; i < 16; i++) begin
+        ring_write(REG_COUNTER_CLEAR, $urandom());
+        ring_read(REG_COUNTER0);
+        wait_ring_idle();
+        if (ring.last_counter_low < smallest) smallest = ring.last_counter_low;
+        cycles($urandom_range(5));
+      end
+      $display("ring: a read right after a clear held at least %0d lookups counted after the clear", smallest);
+      if (smallest < 20) fail($sformatf("a read after a clear was bounded below by only %0d lookups; the clear's answer did not bound it", smallest));
+    end
+    traffic_off();
+    wait_quiet();
+    walker_on = 1;
+    lk_mode = 1;
+    lk_valid_percent = 70;
+    fresh_percent = 30;
+
     // counting stopped: clear gives zero, and nothing is counted until CONTROL is set again
     ring_write(REG_CONTROL, 32'h0);
     cycles(60);
@@ -1832,6 +2333,7 @@ module almandine_iotlb_tb;
     window_start = -1;
     window_end = -1;
     lk_mode = 0;
+    lk_ports = 2'b11;
     lk_valid_percent = 0;
     lk_hot_bank = 0;
     wf_valid = 0;
@@ -1928,6 +2430,7 @@ module almandine_iotlb_tb;
       "workload": test_workload();
       "sweep": test_sweep();
       "ranges": test_ranges();
+      "matchers": test_matchers();
       "conflicts": test_conflicts();
       "fills": test_fills();
       "queue": test_queue();
