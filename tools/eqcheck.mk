@@ -30,3 +30,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 eqcheck: $(EQ_DIR)/pass
 
 .PHONY: eqcheck
+
+equiv: eqcheck
+
+.PHONY: equiv

@@ -1,0 +1,138 @@
+# Place and route of almandine_iotlb with laypnr, from the repository's root:
+#   make -f tools/pnr.mk pnr            all stages to GDS
+#   make -f tools/pnr.mk pnr-place      up to one stage; later stages wait
+# A stage runs again only when the content of what it reads has changed.
+
+include flow/config.mk
+
+PNR_DIR ?= build/pnr
+PNR_PICTURE ?= runs/almandine_iotlb_placement.png
+PNR_LOGS := $(PNR_DIR)/logs
+PNR_STAMPS := $(PNR_DIR)/stamps
+
+# ROUTER
+PNR_ROUTER ?= laypnr
+PICTURE_TOOL ?= openroad
+GDS_TOOL ?= klayout
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR := flow
+export RESULTS_DIR := $(PNR_DIR)
+export REPORTS_DIR := $(PNR_DIR)/reports
+export NUM_CORES := 8
+
+# laypnr's own options: the placement seed, the SRAM clock advance that the tree
+# builder makes from the pins' negative latency, and estimates from the extraction rules.
+export GLOBAL_PLACEMENT_ARGS := -random_seed $(PLACE_SEED)
+export CTS_ARGS := -latency_as_skew
+export DETAILED_ROUTE_ARGS := -or_seed $(ROUTE_SEED)
+export SET_RC_TCL := tools/pnr_rc.tcl
+
+PNR_COMMON := flow/load.tcl
+PNR_TIMED := $(PNR_COMMON) flow/rc.tcl $(SET_RC_TCL) $(SDC_FILE)
+
+define pnr_run
+	@mkdir -p $(PNR_LOGS)
+	@echo "pnr: $(1)"
+	@$(PNR_ROUTER) -exit flow/$(1).tcl > $(PNR_LOGS)/$(1).log 2>&1 || { tail -25 $(PNR_LOGS)/$(1).log; exit 1; }
+endef
+
+define pnr_stamp
+	@python3 flow/stamp.py $@ $(1) -- $(2)
+endef
+
+PNR_PLACED_DEF := $(PNR_DIR)/5_place.def
+
+.PHONY: place gds pnr pnr-floorplan pnr-pins pnr-pdn pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-gds \
+  pnr-picture pnr-pin-order pnr-clean PNR_FORCE
+
+pnr: pnr-gds pnr-picture
+place: pnr-place
+gds: pnr-gds
+pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
+pnr-pins: $(PNR_DIR)/2_pins.odb
+pnr-pdn: $(PNR_DIR)/3_pdn.odb
+pnr-place: $(PNR_DIR)/5_place.odb
+pnr-cts: $(PNR_DIR)/6_cts.odb
+pnr-grt: $(PNR_DIR)/7_grt.odb
+pnr-route: $(PNR_DIR)/8_route.odb
+pnr-final: $(PNR_DIR)/9_final.odb
+pnr-gds: $(PNR_DIR)/9_final.gds
+pnr-picture: $(PNR_PICTURE)
+
+# STAGES
+$(PNR_STAMPS)/floorplan: PNR_FORCE
+	$(call pnr_stamp,$(SYNTH_NETLIST_FILES) $(PNR_COMMON) flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl,$(DESIGN_NAME))
+$(PNR_DIR)/1_floorplan.odb: $(PNR_STAMPS)/floorplan
+	$(call pnr_run,floorplan)
+
+$(PNR_STAMPS)/pins: PNR_FORCE $(PNR_DIR)/1_floorplan.odb
+	$(call pnr_stamp,$(PNR_DIR)/1_floorplan.odb $(PNR_COMMON) flow/pins.tcl flow/pins.py $(PIN_ORDER))
+$(PNR_DIR)/2_pins.odb: $(PNR_STAMPS)/pins
+	$(call pnr_run,pins)
+
+$(PNR_STAMPS)/pdn: PNR_FORCE $(PNR_DIR)/2_pins.odb
+	$(call pnr_stamp,$(PNR_DIR)/2_pins.odb $(PNR_COMMON) flow/pdn.tcl)
+$(PNR_DIR)/3_pdn.odb: $(PNR_STAMPS)/pdn
+	$(call pnr_run,pdn)
+
+$(PNR_STAMPS)/place: PNR_FORCE $(PNR_DIR)/3_pdn.odb
+	$(call pnr_stamp,$(PNR_DIR)/3_pdn.odb $(PNR_TIMED) flow/place.tcl flow/scan_stitch.tcl flow/channel_use.tcl,\
+	  $(PLACE_DENSITY) $(GLOBAL_PLACEMENT_ARGS) $(CLOCK_SLEW_LIMIT))
+$(PNR_DIR)/5_place.odb: $(PNR_STAMPS)/place
+	$(call pnr_run,place)
+
+$(PNR_STAMPS)/cts: PNR_FORCE $(PNR_DIR)/5_place.odb
+	$(call pnr_stamp,$(PNR_DIR)/5_place.odb $(PNR_TIMED) flow/cts.tcl flow/sram_clock.tcl,\
+	  $(CLOCK_SLEW_LIMIT) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_ARGS) \
+	  $(SRAM_CLOCK_REQUEST) $(SRAM_CLOCK_ADVANCE_FAST) $(SRAM_CLOCK_ADVANCE_MAX) $(SRAM_CLOCK_GAIN) \
+	  $(HOLD_SLACK_MARGIN))
+$(PNR_DIR)/6_cts.odb: $(PNR_STAMPS)/cts
+	$(call pnr_run,cts)
+
+$(PNR_STAMPS)/grt: PNR_FORCE $(PNR_DIR)/6_cts.odb
+	$(call pnr_stamp,$(PNR_DIR)/6_cts.odb $(PNR_TIMED) flow/grt.tcl flow/sram_clock.tcl,\
+	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_SLEW_LIMIT) $(ROUTING_LAYER_ADJUSTMENT) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_ADVANCE_FAST) $(SRAM_CLOCK_ADVANCE_MAX))
+$(PNR_DIR)/7_grt.odb: $(PNR_STAMPS)/grt
+	$(call pnr_run,grt)
+
+$(PNR_STAMPS)/route: PNR_FORCE $(PNR_DIR)/7_grt.odb
+	$(call pnr_stamp,$(PNR_DIR)/7_grt.odb $(PNR_TIMED) flow/route.tcl flow/sram_clock.tcl,\
+	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(DETAILED_ROUTE_ARGS) $(SRAM_CLOCK_ADVANCE_FAST) $(HOLD_SLACK_MARGIN))
+$(PNR_DIR)/8_route.odb: $(PNR_STAMPS)/route
+	$(call pnr_run,route)
+
+$(PNR_STAMPS)/final: PNR_FORCE $(PNR_DIR)/8_route.odb
+	$(call pnr_stamp,$(PNR_DIR)/8_route.odb $(PNR_TIMED) flow/final.tcl flow/sram_clock.tcl flow/channel_use.tcl,\
+	  $(CLOCK_SLEW_LIMIT) $(SRAM_CLOCK_ADVANCE_FAST) $(SRAM_CLOCK_ADVANCE_MAX))
+$(PNR_DIR)/9_final.odb: $(PNR_STAMPS)/final
+	$(call pnr_run,final)
+
+# GDS AND PICTURE
+# KLayout merges the cells' layouts; the SRAMs have no layout and stay empty.
+$(PNR_STAMPS)/gds: PNR_FORCE $(PNR_DIR)/9_final.odb
+	$(call pnr_stamp,$(PNR_DIR)/9_final.def flow/gds.py)
+$(PNR_DIR)/9_final.gds: $(PNR_STAMPS)/gds
+	@echo "pnr: gds"
+	@$(GDS_TOOL) -zz -r flow/gds.py -rd in_def=$(PNR_DIR)/9_final.def -rd out_gds=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+	  -rd gds_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd allow_empty='fakeram_256x128' > $(PNR_LOGS)/gds.log 2>&1 || { tail -20 $(PNR_LOGS)/gds.log; exit 1; }
+
+$(PNR_STAMPS)/picture: PNR_FORCE $(PNR_DIR)/5_place.odb
+	$(call pnr_stamp,$(PNR_DIR)/5_place.def flow/picture.tcl)
+$(PNR_PICTURE): $(PNR_STAMPS)/picture
+	@echo "pnr: picture"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/5_place.def PICTURE_PNG=$@ PICTURE_LAYERS="" \
+	  PICTURE_RESOLUTION=0.25 $(PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/picture.log; exit 1; }
+
+# PIN ORDER
+# The committed pin order is written again from the netlist's ports on request only.
+pnr-pin-order:
+	python3 flow/pins.py order $(SYNTH_NETLIST_FILES) --top $(DESIGN_NAME) -o $(PIN_ORDER)
+
+pnr-clean:
+	rm -rf $(PNR_DIR)
