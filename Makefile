@@ -1,0 +1,53 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+export TMPDIR ?= /tmp
+
+TOP := almandine_iotlb
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 8
+CHECK_JOBS ?= 6
+
+# The last netlist of the layout flow is the one proved against the RTL.
+PNR_DIR ?= build/pnr
+EQ_NETLIST := $(PNR_DIR)/9_final.v
+
+include tools/synth.mk
+include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
+include mk/model.mk
+
+PNR_PLACED_DEF := $(PNR_DIR)/5_place.def
+PNR_FINAL_DEF := $(PNR_DIR)/9_final.def
+
+$(PNR_PLACED_DEF): $(PNR_DIR)/5_place.odb
+$(PNR_FINAL_DEF) $(EQ_NETLIST): $(PNR_DIR)/9_final.odb
+
+# HAND-OFF
+all: gds
+
+# OWN CHECKS
+check-targets: $(PNR_PLACED_DEF)
+	python3 scripts/check_targets.py --floorplan $(PNR_DIR)/1_floorplan.def --def $(PNR_PLACED_DEF) \
+	  --chains $(PNR_DIR)/scan_chains.txt --settings flow/grt.tcl --settings flow/route.tcl
+
+check-flow: $(PNR_FINAL_DEF)
+	python3 scripts/check_flow.py --reports $(PNR_DIR)/reports --pending signoff/pending
+
+# SIGN-OFF
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CHECK_JOBS) --out build/signoff_bench
+
+signoff-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CHECK_JOBS) --out build/signoff_mutants
+
+signoff-early: $(PNR_PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF) -j $(CHECK_JOBS) --out build/signoff_early
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# CONTINUOUS INTEGRATION
+ci: signoff-bench signoff-mutants
+	$(MAKE) pnr-route pnr-final
+	$(MAKE) check-flow signoff-early check-targets equiv
+
+.PHONY: all check-targets check-flow signoff signoff-bench signoff-mutants signoff-early ci

@@ -1,0 +1,33 @@
+# FLOORPLAN AND PINS
+export DESIGN_NAME ?= almandine_iotlb
+export SYNTH_NETLIST_FILES ?= build/synth/almandine_iotlb.v
+export SDC_FILE ?= constraints/func.sdc
+export PIN_ORDER ?= flow/pin_order.txt
+export SET_RC_TCL ?= flow/rc.tcl
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.60
+export PLACE_SEED ?= 1
+
+# CLOCK TREE
+# The SRAMs ask for a 65 ps advance at the slow corner and must keep at least 30 ps at
+# the fast one. A second tree corrects each request by 1.2 ps for each ps missed there.
+export CLOCK_SLEW_LIMIT ?= 90
+export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF ?= BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE ?= 20
+export CTS_CLUSTER_DIAMETER ?= 40
+export SRAM_CLOCK_REQUEST ?= 65
+export SRAM_CLOCK_ADVANCE_FAST ?= 30
+export SRAM_CLOCK_ADVANCE_MAX ?= 90
+export SRAM_CLOCK_GAIN ?= 1.2
+export HOLD_SLACK_MARGIN ?= 10
+
+# ROUTING
+# Signals and clocks stay on M2 to M7; M8 and M9 carry only the grid.
+export MIN_ROUTING_LAYER ?= M2
+export MIN_CLK_ROUTING_LAYER ?= M4
+export MAX_ROUTING_LAYER ?= M7
+export ROUTING_LAYER_ADJUSTMENT ?= 0.25
+export ROUTE_SEED ?= 1
+export FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -1,0 +1,66 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/sram_clock.tcl
+load_stage $results/5_place.odb
+run_hook PRE_CTS_TCL
+
+# CLOCK TREE
+# The SRAM clock pins ask for a negative latency, which the tree builder turns into an
+# advance over the registers; the request is then unset, so that timing sees the tree.
+# A second round corrects each SRAM's request by what it missed at the fast corner, and
+# an SRAM still short is moved up the tree.
+set srams [lmap inst [[ord::get_db_block] getInsts] { if {![[$inst getMaster] isBlock]} continue; pin_of $inst clk }]
+foreach pin $srams {
+  set request([get_full_name $pin]) [expr {-$::env(SRAM_CLOCK_REQUEST)}]
+}
+for {set round 0} {$round < 2} {incr round} {
+  foreach pin $srams {
+    set_clock_latency $request([get_full_name $pin]) $pin
+  }
+  clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    {*}$::env(CTS_ARGS)
+  unset_clock_latency $srams
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  reread_sdc
+  set broken [measure_sram_clock placement]
+  puts "sram clock: round $round, [llength $broken] SRAMs off their advance"
+  if {![llength $broken]} break
+  set aim [expr {$::env(SRAM_CLOCK_ADVANCE_FAST) + 5}]
+  foreach pin $srams {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set key [get_full_name $pin]
+    set request($key) [expr {$request($key) - ($aim - $sram_advance($name,fast)) * $::env(SRAM_CLOCK_GAIN)}]
+  }
+}
+hold_sram_advance placement
+run_hook POST_CTS_TCL
+
+# TIMING REPAIR
+estimate_parasitics -placement
+reread_sdc
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+hold_sram_advance placement
+detailed_placement
+check_placement
+report_sram_clock $reports/sram_clock.rpt
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency > $reports/cts_clock.rpt
+foreach scene {slow fast} {
+  report_clock_skew -scenes $scene >> $reports/cts_clock.rpt
+  report_clock_skew -hold -scenes $scene >> $reports/cts_clock.rpt
+}
+report_worst_slack -max -digits 1 > $reports/cts_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_slack.rpt
+report_tns -digits 1 >> $reports/cts_slack.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+report_design_area > $reports/cts_area.rpt
+
+write_db $results/6_cts.odb
+write_def $results/6_cts.def

@@ -1,0 +1,55 @@
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+set_thread_count $::env(NUM_CORES)
+
+# LIBRARIES
+define_corners slow fast
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                    OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                    SEQ_${vt}_${tag}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  # The SRAM has a typical view only; the SDC derates it.
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+}
+
+# Flops without a scan twin and the platform's narrow cells stay out of every repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# DESIGN
+proc load_stage {odb {tree_built 0}} {
+  read_db $odb
+  set ::clock_tree_built $tree_built
+  source $::env(SET_RC_TCL)
+  reread_sdc
+}
+
+# Behind the tree the SDC counts port budgets from the register whose clock arrival is
+# nearest the mean, as timed when the SDC is read, so it is read again once the wires
+# are estimated or extracted.
+proc reread_sdc {} {
+  read_sdc $::env(SDC_FILE)
+  # The functional SDC holds scan_en at 0, which leaves the shift paths into SI untimed.
+  # The flow frees it, so that hold repair also covers the chains.
+  unset_case_analysis [get_ports scan_en]
+  # B0 may only resize clock buffers, so the tree is built to its limit from the start.
+  set_max_transition -clock_path $::env(CLOCK_SLEW_LIMIT) [all_clocks]
+}
+
+# Hooks under the stock flow's names, for steps that only one router has.
+proc run_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    uplevel #0 [list source $::env($name)]
+  }
+}

@@ -1,0 +1,41 @@
+source $::env(FLOW_DIR)/load.tcl
+load_stage $results/3_pdn.odb
+run_hook PRE_GLOBAL_PLACE_TCL
+
+# FIRST PLACEMENT, FOR THE SCAN ORDER
+set density $::env(PLACE_DENSITY)
+global_placement -density $density {*}$::env(GLOBAL_PLACEMENT_ARGS)
+source $::env(FLOW_DIR)/scan_stitch.tcl
+global_connect
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $density {*}$::env(GLOBAL_PLACEMENT_ARGS)
+run_hook POST_GLOBAL_PLACE_TCL
+
+# REPAIR AND LEGALIZATION
+# The scan enable gets its buffer tree here, with every net over its slew or load limit.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup is repaired once here with ideal clocks, so that placement can be judged.
+run_hook PRE_REPAIR_TIMING_POST_PLACE_TCL
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+run_hook POST_DETAIL_PLACE_TCL
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/place_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/place_slack.rpt
+report_tns -digits 1 >> $reports/place_slack.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
+report_design_area > $reports/place_area.rpt
+source $::env(FLOW_DIR)/channel_use.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_area.rpt
+
+write_db $results/5_place.odb
+write_def $results/5_place.def
+write_verilog $results/5_place.v
