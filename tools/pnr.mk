@@ -30,7 +30,7 @@ export DETAILED_ROUTE_ARGS := -or_seed $(ROUTE_SEED)
 export SET_RC_TCL := tools/pnr_rc.tcl
 
 PNR_COMMON := flow/load.tcl
-PNR_TIMED := $(PNR_COMMON) flow/rc.tcl $(SET_RC_TCL) $(SDC_FILE)
+PNR_TIMED := $(PNR_COMMON) flow/rc.tcl $(SET_RC_TCL) $(SDC_FILE) $(SCAN_SDC_FILE) constraints/almandine_iotlb.sdc
 
 define pnr_run
 	@mkdir -p $(PNR_LOGS)
