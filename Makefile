@@ -27,7 +27,7 @@ all: gds
 # OWN CHECKS
 check-targets: $(PNR_PLACED_DEF)
 	python3 scripts/check_targets.py --floorplan $(PNR_DIR)/1_floorplan.def --def $(PNR_PLACED_DEF) \
-	  --chains $(PNR_DIR)/scan_chains.txt --settings flow/grt.tcl --settings flow/route.tcl
+	  --chains $(PNR_DIR)/scan_chains.txt --settings flow/config.mk
 
 check-flow: $(PNR_FINAL_DEF)
 	python3 scripts/check_flow.py --reports $(PNR_DIR)/reports --pending signoff/pending

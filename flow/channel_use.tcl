@@ -2,7 +2,7 @@ source $results/floorplan_vars.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign $floorplan(band) band_low band_high
-set report [open $reports/channel_use.rpt w]
+set report [open $reports/channel_use_$stage.rpt w]
 puts $report [format "%-8s %10s %10s %8s" channel "row um2" "cells um2" "free"]
 set bank 0
 foreach channel $floorplan(channels) {
@@ -21,7 +21,7 @@ foreach channel $floorplan(channels) {
     }
   }
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -33,4 +33,4 @@ foreach channel $floorplan(channels) {
   incr bank
 }
 close $report
-puts [exec cat $reports/channel_use.rpt]
+puts [exec cat $reports/channel_use_$stage.rpt]

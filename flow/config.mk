@@ -2,6 +2,7 @@
 export DESIGN_NAME ?= almandine_iotlb
 export SYNTH_NETLIST_FILES ?= build/synth/almandine_iotlb.v
 export SDC_FILE ?= constraints/func.sdc
+export SCAN_SDC_FILE ?= constraints/scan_shift.sdc
 export PIN_ORDER ?= flow/pin_order.txt
 export SET_RC_TCL ?= flow/rc.tcl
 

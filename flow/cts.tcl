@@ -41,7 +41,7 @@ estimate_parasitics -placement
 reread_sdc
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 hold_sram_advance placement
 detailed_placement
 check_placement

@@ -2,9 +2,12 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clock.tcl
 load_stage $results/8_route.odb 1
 
+write_db $results/9_final.odb
+write_def $results/9_final.def
+write_verilog $results/9_final.v
+
 # EXTRACTION
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/9_final.spef
+extract_for_timing $results/9_final.spef
 reread_sdc
 
 # TIMING AND LIMITS
@@ -19,12 +22,18 @@ foreach scene {slow fast} {
   report_clock_skew -hold -scenes $scene >> $reports/final_clock.rpt
 }
 report_clock_latency >> $reports/final_clock.rpt
+read_sdc $::env(SCAN_SDC_FILE)
+report_worst_slack -max -digits 1 > $reports/final_shift_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/final_shift_slack.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/final_shift_hold.rpt
+reread_sdc
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
 measure_sram_clock extracted
 report_sram_clock $reports/sram_clock_final.rpt
 
 # CELLS
 report_design_area > $reports/final_area.rpt
+set stage final
 source $::env(FLOW_DIR)/channel_use.tcl
 set counts {R 0 L 0 SL 0}
 set cells 0
@@ -40,7 +49,4 @@ dict for {vt count} $counts {
 }
 close $share
 
-write_db $results/9_final.odb
-write_def $results/9_final.def
-write_verilog $results/9_final.v
 write_sdc $results/9_final.sdc

@@ -18,7 +18,7 @@ report_tns -digits 1 >> $reports/grt_slack_before_repair.rpt
 # REPAIR ON ROUTES
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 hold_sram_advance global_routing
 detailed_placement
 check_placement

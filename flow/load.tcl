@@ -40,11 +40,25 @@ proc load_stage {odb {tree_built 0}} {
 # are estimated or extracted.
 proc reread_sdc {} {
   read_sdc $::env(SDC_FILE)
-  # The functional SDC holds scan_en at 0, which leaves the shift paths into SI untimed.
-  # The flow frees it, so that hold repair also covers the chains.
-  unset_case_analysis [get_ports scan_en]
   # B0 may only resize clock buffers, so the tree is built to its limit from the start.
   set_max_transition -clock_path $::env(CLOCK_SLEW_LIMIT) [all_clocks]
+}
+
+# The functional SDC holds scan_en low, which leaves the shift paths into SI untimed, so
+# hold is repaired once more under the shift mode's constraints.
+proc repair_hold {} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  read_sdc $::env(SCAN_SDC_FILE)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  reread_sdc
+}
+
+# Timing sees extracted wires only through a SPEF file read back. Extraction drops the
+# router's patches, so a routed design is written before it.
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }
 
 # Hooks under the stock flow's names, for steps that only one router has.

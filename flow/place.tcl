@@ -33,6 +33,7 @@ report_worst_slack -min -digits 1 >> $reports/place_slack.rpt
 report_tns -digits 1 >> $reports/place_slack.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
 report_design_area > $reports/place_area.rpt
+set stage place
 source $::env(FLOW_DIR)/channel_use.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_area.rpt
 

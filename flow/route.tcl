@@ -3,7 +3,6 @@ source $::env(FLOW_DIR)/sram_clock.tcl
 load_stage $results/7_grt.odb 1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set rules $platform/rcx_patterns.rules
 
 # DETAILED ROUTE
 run_hook PRE_DETAIL_ROUTE_TCL
@@ -11,27 +10,20 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(M
   -verbose 1 {*}$::env(DETAILED_ROUTE_ARGS)
 
 # REPAIR ON EXTRACTED WIRES
-# Estimates before routing put too much delay on the long upper nets of the tree, so the
-# SRAM advance shrinks once routed: short SRAMs move up the tree. Hold is repaired on the
-# extracted wires too, and what changed is routed again.
-extract_parasitics -ext_model_file $rules
+# An SRAM whose advance the routed clock wires have cut below the limit moves up the tree,
+# hold is repaired on the extracted wires in both modes, and what changed is routed again.
+extract_for_timing $results/8_route_first.spef
 reread_sdc
 global_route -start_incremental
 set changed [raise_sram_leaves extracted]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1 {*}$::env(DETAILED_ROUTE_ARGS)
-extract_parasitics -ext_model_file $rules
-reread_sdc
-measure_sram_clock extracted
-report_sram_clock $reports/sram_clock_route.rpt
-report_worst_slack -min -digits 1 > $reports/route_hold.rpt
-puts "route: [llength $changed] SRAM clock nets changed"
 run_hook POST_DETAIL_ROUTE_TCL
 
 # FILL
@@ -46,6 +38,7 @@ puts "route: $antennas antenna violations"
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $reports/route_grid_$net.rpt
 }
+puts "route: [llength $changed] SRAM clock nets changed"
 
 write_db $results/8_route.odb
 write_def $results/8_route.def
