@@ -46,8 +46,11 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: signoff-bench signoff-mutants
+ci: signoff-bench signoff-mutants synth
 	$(MAKE) pnr-route pnr-final
 	$(MAKE) check-flow signoff-early check-targets equiv
 
 .PHONY: all check-targets check-flow signoff signoff-bench signoff-mutants signoff-early ci
+
+# The layout starts from the synthesized netlist, which a clean checkout builds first.
+$(PNR_DIR)/stamps/floorplan: $(SYNTH_NETLIST)
