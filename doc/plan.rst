@@ -51,8 +51,8 @@ synchronizers sit behind wrappers.
        epoch
      - channel and channel mouth
    * - ``slot_matcher``
-     - 150
-     - one entry against one slot (6 slots x 6 ways x 4 banks, plus 6 for
+     - 200
+     - one entry against one slot (8 slots x 6 ways x 4 banks, plus 8 for
        the fill check)
      - beside each macro pair, and in the fill port
    * - ``inval_queue``
@@ -84,9 +84,12 @@ synchronizers sit behind wrappers.
      - ``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
      -
 
-``SWEEP_SLOTS`` is planned at 6 and may be set from 2 to 8. The figure of
-the trial synthesis will be added here, and the value is then chosen to come
-nearest the cell estimate in section Sizes.
+``SWEEP_SLOTS`` was planned at 6 and may be set from 2 to 8. The trial
+synthesis gave 45,636 cells at 6 slots, against the estimate of about 80,000,
+because a matcher costs about 130 cells inside a bank rather than the 260 that
+the estimate allowed. Each slot adds about 3,700 cells, so we set
+``SWEEP_SLOTS`` to 8, the value nearest the estimate (56,729 synthesized cells,
+88,364 after scan, clock tree and repair).
 
 
 Lookups
@@ -583,7 +586,7 @@ Cells and flops
      - flops
      - cells
      - main contents
-   * - ``slot_matcher`` (150)
+   * - ``slot_matcher`` (200)
      - 0
      - 37,000
      - about 245 cells each
