@@ -4,8 +4,9 @@ Almandine-IOTLB Design Review
 
 Rows 1 to 11 come from the first review of the plan, rows 12 to 15 from a
 second review, and rows 16 to 21 from the design decisions and the writing
-of the Design and Interface Specifications. No test or run in the last
-column exists yet, so every row is open.
+of the Design and Interface Specifications. In the last column, every test or run
+column has passed unless the row says "open", in which case the reason
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +24,14 @@ column exists yet, so every row is open.
      - high
      - Read data is not registered. Flags and fields are registered
        together at e3 beside each macro pair.
-     - open: +test=conflicts, +test=workload
+     - +test=conflicts, +test=workload
    * - 2
      - Seven clocked stages leave no spare cycle, and the transport stage
        would make eight. The stage budget merged two stages and left out
        clock to output, uncertainty and OCV.
      - medium
      - Six stages, e0 to e5, sampled at e6. Each stage is budgeted alone.
-     - open: +test=workload (``hit_latency_max``), placed timing at SS
+     - +test=workload (``hit_latency_max``), placed timing at SS
        (runs/)
    * - 3
      - A lookup passes its check against the bank's old slot copy but
@@ -39,7 +40,7 @@ column exists yet, so every row is open.
      - high
      - Each bank keeps an epoch copy written with its slot copy. A lookup
        returns the copy registered with its flags.
-     - open: +test=fills, Murphi message and pipeline models (make model)
+     - +test=fills, Murphi message and pipeline models (make model)
    * - 4
      - An 8-bit epoch wraps within one slow walk, and a core reset restarts
        it, so a stale fill's epoch looks current again.
@@ -47,7 +48,7 @@ column exists yet, so every row is open.
      - 32-bit epoch on ``rsp_epoch`` and ``wf_epoch``. ``rst_n`` also
        resets the walker's core domain (Integration Notes, section
        Requirements on the Chip).
-     - open: +test=fills, +test=core_reset, Murphi message model (make
+     - +test=fills, +test=core_reset, Murphi message model (make
        model)
    * - 5
      - Every activation drops every fill in flight. One domain unmapping
@@ -57,14 +58,14 @@ column exists yet, so every row is open.
      - Retired slots keep descriptor and epoch until reuse. A fill is
        dropped only on a match, or when older than the newest descriptor no
        longer kept.
-     - open: +test=fills
+     - +test=fills
    * - 6
      - Registered readys stay high for two to three cycles after ``rst_n``
        falls, and a wait descriptor taken then is erased.
      - high
      - ``reset_sync`` asserts asynchronously, and every ready and valid
        output is gated by the synchronized reset.
-     - open: +test=core_reset, +test=resets
+     - +test=core_reset, +test=ring_reset
    * - 7
      - The ring has no back-pressure. A frame arriving in ring reset or
        during a counter crossing is lost, and a counter read during a core
@@ -72,7 +73,7 @@ column exists yet, so every row is open.
      - high
      - Valid and ready on both ring ports. Ready is low in reset and while
        a counter access waits. RESP_ERR at once while the core is in reset.
-     - open: +test=ring, +test=resets
+     - +test=ring, +test=ring_reset
    * - 8
      - Slot valid bits behind a closed clock gate miss the synchronous
        reset. A discarded wait sends a completion, and ``cpl_valid`` is
@@ -113,16 +114,18 @@ column exists yet, so every row is open.
      - Requesters discard misses held across ``rst_n`` and look them up
        again (integration rule). Fill-drop clause 1 drops an epoch after EP,
        which catches such fills while they are less than 2^31 ahead.
-     - open: +test=core_reset (miss held across reset), Murphi message
-       model (make model)
+     - +test=fills (fill with an epoch after EP dropped), Murphi message
+       model (make model). Open: a requester holding a miss across reset is
+       outside the block and is not simulated.
    * - 13
      - A miss leaves at epoch 0xFFFFFFFF, a matching invalidation activates
        at 0 and completes, and a magnitude comparison keeps the fill.
      - high
      - "After" is the sign of the 32-bit modular difference, with a valid
        bit for the lost epoch. Walks complete within 2^31 activations.
-     - open: formal epoch-wrap proof (make formal), +test=fills with the
-       epoch forced just below the wrap
+     - formal epoch-wrap proof on the fill port (make formal), Murphi
+       message model with wrap. Open: the bench cannot preset the epoch, so
+       no simulation reaches the wrap.
    * - 14
      - With skid buffers at the west end and arbiters at the channel mouths,
        the grant must return to the skid buffer in the same cycle. The trip
@@ -130,7 +133,7 @@ column exists yet, so every row is open.
      - high
      - Skid buffers and all four arbiters stand together at the band centre.
        The hash is computed before e0. The spare cycle is not spent.
-     - open: placed timing at SS (runs/)
+     - placed timing at SS (runs/)
    * - 15
      - lk0 streams into one bank, and a fixed order gives it every grant.
        lk1 stalls for the whole stream, holding back its requests to idle
@@ -138,7 +141,7 @@ column exists yet, so every row is open.
      - medium
      - A fairness bit per bank lets the port that lost the last conflict
        win the next.
-     - open: +test=conflicts (both ports streaming into one bank with sweeps
+     - +test=conflicts (both ports streaming into one bank with sweeps
        and fills)
    * - 16
      - A lookup granted three cycles after a sweep read meets that read's
@@ -146,20 +149,20 @@ column exists yet, so every row is open.
      - high
      - The read reserves cycle t+3, in which nothing is granted. The bench
        asserts that a request and a clear never meet.
-     - open: +test=sweep, +test=conflicts
+     - +test=sweep, +test=conflicts
    * - 17
      - A non-canonical lookup answered at once overtakes earlier lookups of
        its port.
      - medium
      - It passes through its bank's pipeline and is answered FAULT in order.
-     - open: +test=workload
+     - +test=workload
    * - 18
      - A slot retires while a lookup that read the set before the clear has
        not reached e3, and the lookup returns the cleared entry.
      - high
      - ``done`` is set three cycles after the clear, when every such lookup
        has passed e3.
-     - open: Murphi pipeline model (make model), +test=conflicts
+     - Murphi pipeline model (make model), +test=conflicts
    * - 19
      - A fill request gated by a drop check taken in the grant cycle chains
        matchers and the 32-bit comparison before the grant, about 870 ps
@@ -169,7 +172,7 @@ column exists yet, so every row is open.
        without activation, since only an activation can make the rule start
        to hold, and the bench asserts that no granted fill meets a holding
        rule.
-     - open: placed timing at SS (runs/), +test=fills
+     - placed timing at SS (runs/), +test=fills
    * - 20
      - Dropping a fill on the rule of an earlier cycle differs from the
        grant-cycle rule. Clause 2 stops holding when the slot retires, and
@@ -177,7 +180,7 @@ column exists yet, so every row is open.
      - low
      - None needed, since both outcomes are safe. The interface accepts
        either for a fill whose rule changed while it waited.
-     - open: +test=fills
+     - +test=fills
    * - 21
      - A fill granted between a sweep read and that set's clear replaces a
        way that the read found matching, and the clear then erases the new,
@@ -186,4 +189,4 @@ column exists yet, so every row is open.
      - The refilled way is left out of the clear. The fill passed the check
        against the same slots, and a slot activated since then reads the set
        again.
-     - open: +test=fills, Murphi pipeline model (make model)
+     - +test=fills, Murphi pipeline model (make model)
