@@ -22,7 +22,7 @@ through a whole sign-off run. Records are in `runs/`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock | 833 ps (1.2 GHz) | sign-off setup -15.4 ps at SS (run 02); flow -13.8 ps routed (run 03) | sign-off run 02, layout flow run 03 |
+| Core clock | 833 ps (1.2 GHz) | flow +32.8 ps placed (run 03); sign-off setup -15.4 ps at SS (run 02); flow -13.8 ps routed (run 03) | sign-off run 02, layout flow run 03 |
 | Hold | 5 ps uncertainty, SS and FF | sign-off +2.4 ps at FF (run 02); flow +14.8 ps (run 03) | sign-off run 02, layout flow run 03 |
 | Lookup rate | 2 per cycle to different banks | 2.000 | bench `workload`, sign-off run 02 |
 | Hit latency | at most 7 cycles | 6 | bench `workload`, sign-off run 02 |
