@@ -103,10 +103,12 @@ def collect_checks(report):
                 if slew is None or limit is None:
                     continue
                 text = f"clock-path slew {mode} {corner} {clock} {slew:.2f} ps at {report.note(key)}"
+                # Sign-off must fail on any clock-path slew over the SDC's limit, so this
+                # miss is never held open by the pending list.
                 if limit == "none":
                     checks.append(("clock_path_slew", False, f"{text}, but the SDC sets no clock-path limit", False))
                 else:
-                    checks.append(("clock_path_slew", slew <= limit, f"{text}, SDC limit {limit:g} ps", True))
+                    checks.append(("clock_path_slew", slew <= limit, f"{text}, SDC limit {limit:g} ps", False))
 
     count = report.value("macro_crossings")
     worst = report.value("macro_crossing_slew", allow_none=True)
