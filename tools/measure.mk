@@ -34,11 +34,12 @@ define measure_case
 	  done
 endef
 
-# Misses fail unless pending, a clock without an SDC limit fails even when pending, and a
-# report with a figure missing or a line that cannot be read is refused.
+# Misses fail unless pending, a clock-path slew over the limit or a clock without an SDC
+# limit fails even when pending, and a report with a figure missing or a line that
+# cannot be read is refused.
 check-measures-bad:
-	$(call measure_case,misses.rpt,pending_some,1,slvt_share hold_buffer_area sram_clock_advance,clock_path_slew macro_crossing_slew)
-	$(call measure_case,misses.rpt,pending_all,0,,slvt_share hold_buffer_area sram_clock_advance clock_path_slew macro_crossing_slew)
+	$(call measure_case,misses.rpt,pending_some,1,slvt_share hold_buffer_area sram_clock_advance clock_path_slew,macro_crossing_slew)
+	$(call measure_case,misses.rpt,pending_all,1,clock_path_slew,slvt_share hold_buffer_area sram_clock_advance macro_crossing_slew)
 	$(call measure_case,no_limit.rpt,pending_all,1,clock_path_slew,)
 	$(call measure_case,missing.rpt,pending_all,2,,)
 	$(call measure_case,garbled.rpt,pending_all,2,,)
