@@ -4,6 +4,9 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
 
+# The B0 change may only resize clock buffers, so the tree is held to B0's slew from the start.
+set_max_transition -clock_path 90 [all_clocks]
+
 # MODE
 # Scan enable is held low in function and high in shift, so each mode times its own paths.
 set_case_analysis $scan_enable [get_ports scan_en]
