@@ -11,13 +11,21 @@ export PLACE_DENSITY ?= 0.60
 export PLACE_SEED ?= 1
 
 # CLOCK TREE
-# The SRAMs ask for a 65 ps advance at the slow corner and must keep at least 30 ps at
-# the fast one. A second tree corrects each request by 1.2 ps for each ps missed there.
-export CLOCK_SLEW_LIMIT ?= 90
+# The SDC limits clock slew to 90 ps; the tree and its repairs aim at 80 to leave room
+# for the routed wires, and tree cells stand at most 100 um apart.
+export CLOCK_SLEW_LIMIT ?= 80
 export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF ?= BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40
+export CTS_BUF_DISTANCE ?= 100
+
+# Port budgets count from the mean clock arrival, and sign-off holds port registers
+# within 5% of the period of it (41.7 ps); the tree aims at 30 ps.
+export PORT_SKEW_AIM ?= 30
+
+# The SRAMs ask for a 65 ps advance at the slow corner and must keep at least 30 ps at
+# the fast one. Later trees correct each request by 1.2 ps for each ps missed there.
 export SRAM_CLOCK_REQUEST ?= 65
 export SRAM_CLOCK_ADVANCE_FAST ?= 30
 export SRAM_CLOCK_ADVANCE_MAX ?= 90

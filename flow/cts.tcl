@@ -6,33 +6,54 @@ run_hook PRE_CTS_TCL
 # CLOCK TREE
 # The SRAM clock pins ask for a negative latency, which the tree builder turns into an
 # advance over the registers; the request is then unset, so that timing sees the tree.
-# A second round corrects each SRAM's request by what it missed at the fast corner, and
-# an SRAM still short is moved up the tree.
+# Later rounds correct each SRAM's request by what it missed at the fast corner, and
+# move port registers that the tree left far from the mean arrival back towards it,
+# since port budgets count from that mean.
+source $::env(FLOW_DIR)/clock_nets.tcl
 set srams [lmap inst [[ord::get_db_block] getInsts] { if {![[$inst getMaster] isBlock]} continue; pin_of $inst clk }]
+set port_pins [port_register_pins]
+puts "port clock: [llength $port_pins] port registers"
 foreach pin $srams {
   set request([get_full_name $pin]) [expr {-$::env(SRAM_CLOCK_REQUEST)}]
+  set pin_of_name([get_full_name $pin]) $pin
 }
-for {set round 0} {$round < 2} {incr round} {
-  foreach pin $srams {
-    set_clock_latency $request([get_full_name $pin]) $pin
+foreach pin $port_pins {
+  set pin_of_name([get_full_name $pin]) $pin
+}
+for {set round 0} {$round < 3} {incr round} {
+  set requested {}
+  foreach key [array names request] {
+    set pin $pin_of_name($key)
+    set_clock_latency $request($key) $pin
+    lappend requested $pin
   }
   clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    {*}$::env(CTS_ARGS)
-  unset_clock_latency $srams
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) {*}$::env(CTS_ARGS)
+  unset_clock_latency $requested
   set ::clock_tree_built 1
   estimate_parasitics -placement
   reread_sdc
   set broken [measure_sram_clock placement]
-  puts "sram clock: round $round, [llength $broken] SRAMs off their advance"
-  if {![llength $broken]} break
+  set port_skew [measure_port_skew]
+  puts "clock tree: round $round, [llength $broken] SRAMs off their advance, port registers up to [format %.1f $port_skew] ps from the mean"
+  if {![llength $broken] && $port_skew <= $::env(PORT_SKEW_AIM)} break
   set aim [expr {$::env(SRAM_CLOCK_ADVANCE_FAST) + 5}]
   foreach pin $srams {
     set name [get_full_name [get_cells -of_objects $pin]]
     set key [get_full_name $pin]
     set request($key) [expr {$request($key) - ($aim - $sram_advance($name,fast)) * $::env(SRAM_CLOCK_GAIN)}]
   }
+  foreach key [array names port_offset] {
+    if {abs($port_offset($key)) <= $::env(PORT_SKEW_AIM) && ![info exists request($key)]} continue
+    if {![info exists request($key)]} { set request($key) 0.0 }
+    set request($key) [expr {$request($key) - $port_offset($key)}]
+  }
 }
+# CLOCK NETS OVER THE SLEW AIM
+estimate_parasitics -placement
+split_slow_clock_nets
+
 hold_sram_advance placement
 run_hook POST_CTS_TCL
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clock.tcl
+source $::env(FLOW_DIR)/clock_nets.tcl
 load_stage $results/6_cts.odb 1
 run_hook PRE_GLOBAL_ROUTE_TCL
 
@@ -16,6 +17,8 @@ report_worst_slack -max -digits 1 > $reports/grt_slack_before_repair.rpt
 report_tns -digits 1 >> $reports/grt_slack_before_repair.rpt
 
 # REPAIR ON ROUTES
+# Clock nets are split on the routes' estimates, which run above the placement's.
+split_slow_clock_nets
 repair_design
 repair_timing -setup
 repair_hold

@@ -40,7 +40,7 @@ proc load_stage {odb {tree_built 0}} {
 # are estimated or extracted.
 proc reread_sdc {} {
   read_sdc $::env(SDC_FILE)
-  # B0 may only resize clock buffers, so the tree is built to its limit from the start.
+  # The tree and its repairs aim under the SDC's clock slew limit, to leave room for the routed wires.
   set_max_transition -clock_path $::env(CLOCK_SLEW_LIMIT) [all_clocks]
 }
 

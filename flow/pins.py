@@ -6,8 +6,8 @@ import sys
 
 # SIDES AND LAYERS
 # Each rule is a port pattern, its edge and the layers it takes in turn. West and east
-# pins run up the band, north and south pins go over the stacks of banks 1 and 2 on M7,
-# which crosses the SRAMs to the band without repeaters.
+# pins run up the band. North and south pins stand over the two middle channels, so that
+# their wires reach the band through rows that can take repeaters, not over the SRAMs.
 RULES = [
     ("west", ("M4", "M6"), [r"lk0_rsp_", r"lk0_req_", r"clk$", r"rst_n$", r"lk1_req_", r"lk1_rsp_"]),
     ("north", ("M7",), [r"wf_valid$", r"wf_ready$", r"wf_target", r"wf_iova", r"wf_did", r"wf_pasid",
@@ -98,30 +98,42 @@ def spread(count, low, high, layer):
     return [round(offset + pitch * (first + round(i * step)), 3) for i in range(count)]
 
 
+# Ports in order, cut into one run for each span by the spans' lengths
+def share(ports, spans):
+    total = sum(high - low for low, high in spans)
+    parts, start, covered = [], 0, 0.0
+    for low, high in spans:
+        covered += high - low
+        end = round(len(ports) * covered / total)
+        parts.append(ports[start:end])
+        start = end
+    return parts
+
+
 def write_tcl(args):
     order = read_order(args.order)
     layout = json.load(open(args.floorplan))
     _, _, die_x, die_y = layout["die"]
     band_low, band_high = layout["band"]
     channels = layout["channels"]
-    stack = layout["stack_width"]
-    # from bank 1's west stack to bank 2's east stack
-    middle = (channels[1][0] - stack + EDGE_CLEARANCE, channels[2][1] + stack - EDGE_CLEARANCE)
+    inner = [(low + EDGE_CLEARANCE, high - EDGE_CLEARANCE) for low, high in channels[1:3]]
     spans = {
-        "west": (band_low + EDGE_CLEARANCE, band_high - EDGE_CLEARANCE),
-        "east": (band_low + EDGE_CLEARANCE, band_high - EDGE_CLEARANCE),
-        "north": middle,
-        "south": middle,
+        "west": [(band_low + EDGE_CLEARANCE, band_high - EDGE_CLEARANCE)],
+        "east": [(band_low + EDGE_CLEARANCE, band_high - EDGE_CLEARANCE)],
+        "north": inner,
+        "south": inner,
     }
     lines = []
     for side in ("west", "north", "east", "south"):
         pins = [(layer, port) for s, layer, port in order if s == side]
         for layer in sorted({layer for layer, _ in pins}):
             ports = [port for l, port in pins if l == layer]
-            for port, where in zip(ports, spread(len(ports), *spans[side], layer)):
-                x, y = {"west": (0, where), "east": (die_x, where), "north": (where, die_y), "south": (where, 0)}[side]
-                lines.append(f"place_pin -pin_name {{{port}}} -layer {layer} -location {{{x} {y}}} "
-                             f"-force_to_die_boundary")
+            for part, (low, high) in zip(share(ports, spans[side]), spans[side]):
+                for port, where in zip(part, spread(len(part), low, high, layer)):
+                    x, y = {"west": (0, where), "east": (die_x, where), "north": (where, die_y),
+                            "south": (where, 0)}[side]
+                    lines.append(f"place_pin -pin_name {{{port}}} -layer {layer} -location {{{x} {y}}} "
+                                 f"-force_to_die_boundary")
     with open(args.tcl, "w") as out:
         out.write("\n".join(lines) + "\n")
 

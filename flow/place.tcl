@@ -12,6 +12,23 @@ global_connect
 global_placement -timing_driven -density $density {*}$::env(GLOBAL_PLACEMENT_ARGS)
 run_hook POST_GLOBAL_PLACE_TCL
 
+# PORT BUFFERS
+# Every input meets a buffer first. Inputs that the buffering leaves out, such as
+# scan_en under case analysis, get one here.
+buffer_ports -inputs
+set clock_ports [get_ports {clk ring_clk}]
+foreach port [all_inputs] {
+  if {[lsearch $clock_ports $port] >= 0} continue
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set buffered [expr {[llength $loads] == 1}]
+  foreach load $loads {
+    if {![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $load] ref_name]]} { set buffered 0 }
+  }
+  if {!$buffered} {
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_buffer
+  }
+}
+
 # REPAIR AND LEGALIZATION
 # The scan enable gets its buffer tree here, with every net over its slew or load limit.
 estimate_parasitics -placement

@@ -1,0 +1,87 @@
+# Clock pins of the registers that ports reach or are reached from, by clock
+proc port_register_pins {} {
+  set pins {}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk ring_clk rst_n ring_rst_n scan_en}} { lappend inputs $port }
+  }
+  foreach pin [get_pins -quiet [get_fanout -from $inputs -endpoints_only -flat]] {
+    lappend pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+  }
+  foreach pin [get_pins -quiet [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    lappend pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+  }
+  set unique [dict create]
+  foreach pin $pins {
+    # Clock gates end port paths too, but only registers count.
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    dict set unique [get_full_name $pin] $pin
+  }
+  return [dict values $unique]
+}
+
+# Fills port_offset(PIN) with each port register's arrival less the mean arrival at all
+# registers of its clock, at the slow corner, and returns the largest offset in ps.
+proc measure_port_skew {} {
+  global port_offset
+  array unset port_offset
+  set block [ord::get_db_block]
+  foreach clock {clk ring_clk} { set sum($clock) 0.0; set count($clock) 0 }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {!([string match SDF* $master] || [string match DFF* $master])} continue
+    set pin [pin_of $inst CLK]
+    lassign [clock_arrival $pin slow] clock arrival
+    set sum($clock) [expr {$sum($clock) + $arrival}]
+    incr count($clock)
+  }
+  set worst 0.0
+  foreach pin $::port_pins {
+    lassign [clock_arrival $pin slow] clock arrival
+    set offset [expr {$arrival - $sum($clock) / $count($clock)}]
+    set port_offset([get_full_name $pin]) $offset
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\((clk|ring_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "port clock: no rising clock arrival at [get_full_name $pin]"
+  }
+  list $clock [expr {($early + $late) / 2.0}]
+}
+
+# The tree builder leaves a few wide nets over the slew aim, and no repair touches clock
+# nets, so the loads over the aim get a buffer of their own at their centre.
+proc split_slow_clock_nets {} {
+  set block [ord::get_db_block]
+  set splits 0
+  foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    if {![llength [get_property [pin_of [$driver getInst] [[$driver getMTerm] getName]] clocks]]} continue
+    set far {}
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      set pin [pin_of [$iterm getInst] [[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] <= $::env(CLOCK_SLEW_LIMIT)} continue
+      lappend far $pin
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    if {![llength $far]} continue
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -load_pins $far -buffer_cell $::env(CTS_ROOT_BUF) -buffer_name clock_split -net_name clock_split \
+      -location [list [expr {$x / [llength $far] / double($micron)}] [expr {$y / [llength $far] / double($micron)}]]
+    incr splits
+  }
+  puts "clock tree: $splits clock nets split"
+}
