@@ -84,15 +84,16 @@ $(PNR_DIR)/5_place.odb: $(PNR_STAMPS)/place
 	$(call pnr_run,place)
 
 $(PNR_STAMPS)/cts: PNR_FORCE $(PNR_DIR)/5_place.odb
-	$(call pnr_stamp,$(PNR_DIR)/5_place.odb $(PNR_TIMED) flow/cts.tcl flow/sram_clock.tcl,\
-	  $(CLOCK_SLEW_LIMIT) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_ARGS) \
+	$(call pnr_stamp,$(PNR_DIR)/5_place.odb $(PNR_TIMED) flow/cts.tcl flow/sram_clock.tcl flow/clock_nets.tcl,\
+	  $(CLOCK_SLEW_LIMIT) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_ARGS) \
+	  $(PORT_SKEW_AIM) \
 	  $(SRAM_CLOCK_REQUEST) $(SRAM_CLOCK_ADVANCE_FAST) $(SRAM_CLOCK_ADVANCE_MAX) $(SRAM_CLOCK_GAIN) \
 	  $(HOLD_SLACK_MARGIN))
 $(PNR_DIR)/6_cts.odb: $(PNR_STAMPS)/cts
 	$(call pnr_run,cts)
 
 $(PNR_STAMPS)/grt: PNR_FORCE $(PNR_DIR)/6_cts.odb
-	$(call pnr_stamp,$(PNR_DIR)/6_cts.odb $(PNR_TIMED) flow/grt.tcl flow/sram_clock.tcl,\
+	$(call pnr_stamp,$(PNR_DIR)/6_cts.odb $(PNR_TIMED) flow/grt.tcl flow/sram_clock.tcl flow/clock_nets.tcl,\
 	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_SLEW_LIMIT) $(ROUTING_LAYER_ADJUSTMENT) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_ADVANCE_FAST) $(SRAM_CLOCK_ADVANCE_MAX))
 $(PNR_DIR)/7_grt.odb: $(PNR_STAMPS)/grt
 	$(call pnr_run,grt)
