@@ -32,9 +32,15 @@ check-targets: $(PNR_PLACED_DEF)
 check-flow: $(PNR_FINAL_DEF)
 	python3 scripts/check_flow.py --reports $(PNR_DIR)/reports --pending signoff/pending
 
+# Checks of the routed layout that sign-off does not make, each with its bad input
+OWN_CHECKS := check-flow check-targets scan-sim scan-sim-bad measure check-measures check-measures-bad \
+  power-grid check-power check-power-bad
+own-checks: $(PNR_FINAL_DEF)
+	$(MAKE) -k $(OWN_CHECKS)
+
 # SIGN-OFF
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CHECK_JOBS) --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(CHECK_JOBS) --out build/signoff_bench
 
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CHECK_JOBS) --out build/signoff_mutants
@@ -44,13 +50,15 @@ signoff-early: $(PNR_PLACED_DEF)
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
 
 # CONTINUOUS INTEGRATION
-ci: signoff-bench signoff-mutants synth
+ci: signoff-bench signoff-mutants sim-reset sim-reset-bad synth
 	$(MAKE) pnr-route pnr-final
-	$(MAKE) check-flow signoff-early check-targets equiv
+	$(MAKE) signoff-early equiv
+	$(MAKE) -k $(OWN_CHECKS)
 
-.PHONY: all check-targets check-flow signoff signoff-bench signoff-mutants signoff-early ci
+.PHONY: all check-targets check-flow own-checks signoff signoff-bench signoff-mutants signoff-early ci
 
 # The layout starts from the synthesized netlist, which a clean checkout builds first.
 $(PNR_DIR)/stamps/floorplan: $(SYNTH_NETLIST)
