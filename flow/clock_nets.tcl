@@ -54,9 +54,11 @@ proc clock_arrival {pin scene} {
 }
 
 # The tree builder leaves a few wide nets over the slew aim, and no repair touches clock
-# nets, so the loads over the aim get a buffer of their own at their centre.
+# nets. A driver too weak for its wire, such as an ICGx1 far from its tree, gets a
+# strong buffer beside it; otherwise the loads over the aim get a buffer at their centre.
 proc split_slow_clock_nets {} {
   set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
   set splits 0
   foreach net [$block getNets] {
     set driver ""
@@ -65,7 +67,15 @@ proc split_slow_clock_nets {} {
       if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
     }
     if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
-    if {![llength [get_property [pin_of [$driver getInst] [[$driver getMTerm] getName]] clocks]]} continue
+    set driver_pin [pin_of [$driver getInst] [[$driver getMTerm] getName]]
+    if {![llength [get_property $driver_pin clocks]]} continue
+    if {[get_property $driver_pin slew_max] > $::env(CLOCK_SLEW_LIMIT)} {
+      lassign [[$driver getInst] getLocation] x y
+      insert_buffer -net [get_nets -of_objects $driver_pin] -buffer_cell $::env(CTS_ROOT_BUF) \
+        -buffer_name clock_split -net_name clock_split -location [list [expr {$x / $micron}] [expr {$y / $micron}]]
+      incr splits
+      continue
+    }
     set far {}
     set x 0
     set y 0
@@ -78,9 +88,8 @@ proc split_slow_clock_nets {} {
       incr y $load_y
     }
     if {![llength $far]} continue
-    set micron [$block getDbUnitsPerMicron]
     insert_buffer -load_pins $far -buffer_cell $::env(CTS_ROOT_BUF) -buffer_name clock_split -net_name clock_split \
-      -location [list [expr {$x / [llength $far] / double($micron)}] [expr {$y / [llength $far] / double($micron)}]]
+      -location [list [expr {$x / [llength $far] / $micron}] [expr {$y / [llength $far] / $micron}]]
     incr splits
   }
   puts "clock tree: $splits clock nets split"

@@ -6,6 +6,12 @@ export SCAN_SDC_FILE ?= constraints/scan_shift.sdc
 export PIN_ORDER ?= flow/pin_order.txt
 export SET_RC_TCL ?= flow/rc.tcl
 
+# POWER GRID
+# The SRAM grid's via stacks from M4 to M8 must keep their M7 pads under the deck's
+# 0.64 um width and their M5 pads off an even multiple of the 24 nm minimum width.
+export SRAM_GRID_VIA_COLUMNS ?= 5
+export SRAM_GRID_CUT_PITCH ?= 0.110
+
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60
 export PLACE_SEED ?= 1
@@ -31,6 +37,10 @@ export SRAM_CLOCK_ADVANCE_FAST ?= 30
 export SRAM_CLOCK_ADVANCE_MAX ?= 90
 export SRAM_CLOCK_GAIN ?= 1.2
 export HOLD_SLACK_MARGIN ?= 10
+
+# The second detailed route moves wires that the repair on extracted wires has timed,
+# so setup is repaired there with a margin.
+export SETUP_SLACK_MARGIN ?= 10
 
 # ROUTING
 # Signals and clocks stay on M2 to M7; M8 and M9 carry only the grid.

@@ -60,7 +60,8 @@ run_hook POST_CTS_TCL
 # TIMING REPAIR
 estimate_parasitics -placement
 reread_sdc
-repair_design
+keep_port_buffers
+repair_limits
 repair_timing -setup
 repair_hold
 hold_sram_advance placement

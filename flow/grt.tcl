@@ -19,9 +19,11 @@ report_tns -digits 1 >> $reports/grt_slack_before_repair.rpt
 # REPAIR ON ROUTES
 # Clock nets are split on the routes' estimates, which run above the placement's.
 split_slow_clock_nets
-repair_design
+keep_port_buffers
+repair_limits
 repair_timing -setup
 repair_hold
+repair_limits
 hold_sram_advance global_routing
 detailed_placement
 check_placement

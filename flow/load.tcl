@@ -44,6 +44,32 @@ proc reread_sdc {} {
   set_max_transition -clock_path $::env(CLOCK_SLEW_LIMIT) [all_clocks]
 }
 
+# Every port but the clocks must meet a buffer first. Ports left without one, such as
+# outputs driven by gates, get one, and all are kept from the repairs, which would
+# otherwise merge some into logic. Run after the tree, so that the tree does not move.
+proc keep_port_buffers {} {
+  set port_buffers {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] in {clk ring_clk}} continue
+    set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+    set pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == $side"]
+    if {[llength $pins] != 1 || ![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $pins] ref_name]]} {
+      insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer
+      set pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == $side"]
+    }
+    lappend port_buffers [get_cells -of_objects $pins]
+  }
+  set_dont_touch $port_buffers
+}
+
+# Case analysis hides the scan enable's nets from slew repair, but sign-off judges their
+# slew in both modes, so repair_design runs with scan_en free.
+proc repair_limits {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  reread_sdc
+}
+
 # The functional SDC holds scan_en low, which leaves the shift paths into SI untimed, so
 # hold is repaired once more under the shift mode's constraints.
 proc repair_hold {} {

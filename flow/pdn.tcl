@@ -36,8 +36,8 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 # M8 runs east to west over each SRAM only and reaches its M4 supply pins by via stacks.
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo 0
 add_pdn_stripe -grid sram -layer M8 -width $strap_width -spacing 2.6 -pitch 8.4 -offset 1.0 -starts_with POWER
-# Five columns keep the stack's M7 pads under the deck's 0.64 um maximum width.
-add_pdn_connect -grid sram -layers {M4 M8} -cut_pitch 0.114 -max_columns 5
+add_pdn_connect -grid sram -layers {M4 M8} -cut_pitch $::env(SRAM_GRID_CUT_PITCH) \
+  -max_columns $::env(SRAM_GRID_VIA_COLUMNS)
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

@@ -11,7 +11,7 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(M
 
 # REPAIR ON EXTRACTED WIRES
 # An SRAM whose advance the routed clock wires have cut below the limit moves up the tree,
-# hold is repaired on the extracted wires in both modes, and what changed is routed again.
+# hold and then setup are repaired on the extracted wires, and what changed is routed again.
 extract_for_timing $results/8_route_first.spef
 reread_sdc
 global_route -start_incremental
@@ -20,6 +20,7 @@ foreach net $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 repair_hold
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
