@@ -73,7 +73,7 @@ $(PNR_DIR)/2_pins.odb: $(PNR_STAMPS)/pins
 	$(call pnr_run,pins)
 
 $(PNR_STAMPS)/pdn: PNR_FORCE $(PNR_DIR)/2_pins.odb
-	$(call pnr_stamp,$(PNR_DIR)/2_pins.odb $(PNR_COMMON) flow/pdn.tcl)
+	$(call pnr_stamp,$(PNR_DIR)/2_pins.odb $(PNR_COMMON) flow/pdn.tcl,$(SRAM_GRID_VIA_COLUMNS) $(SRAM_GRID_CUT_PITCH))
 $(PNR_DIR)/3_pdn.odb: $(PNR_STAMPS)/pdn
 	$(call pnr_run,pdn)
 
@@ -100,7 +100,7 @@ $(PNR_DIR)/7_grt.odb: $(PNR_STAMPS)/grt
 
 $(PNR_STAMPS)/route: PNR_FORCE $(PNR_DIR)/7_grt.odb
 	$(call pnr_stamp,$(PNR_DIR)/7_grt.odb $(PNR_TIMED) flow/route.tcl flow/sram_clock.tcl,\
-	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(DETAILED_ROUTE_ARGS) $(SRAM_CLOCK_ADVANCE_FAST) $(HOLD_SLACK_MARGIN))
+	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(DETAILED_ROUTE_ARGS) $(SRAM_CLOCK_ADVANCE_FAST) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN))
 $(PNR_DIR)/8_route.odb: $(PNR_STAMPS)/route
 	$(call pnr_run,route)
 
