@@ -1,10 +1,14 @@
 include = ["signoff/almandine_iotlb.limits.toml", "signoff/almandine_iotlb.power.toml"]
 design = "design.json"
 
+# A layout from another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/almandine_iotlb.v"
-def = "build/pnr/9_final.def"
-gds = "build/pnr/9_final.gds"
+def = "$layout/9_final.def"
+gds = "$layout/9_final.gds"
 
 # MODES
 [[mode]]
