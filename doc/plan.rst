@@ -572,8 +572,36 @@ For local simulation, a behavioural model of the ICG cell is kept in
 Sizes
 =====
 
-All figures in this section are estimates before synthesis. The first
-synthesis replaces them.
+The tables below are the estimates made before synthesis, for 6 slots. The
+synthesized design at 8 slots is the one we build, and its figures are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - source
+   * - cells after synthesis
+     - 56,729
+     - synthesis of the frozen RTL
+   * - registers
+     - 11,399
+     - synthesis
+   * - clock gates
+     - 96
+     - synthesis
+   * - standard-cell area after synthesis
+     - 7,516 um2
+     - synthesis (41,224 um2 with the SRAMs)
+   * - cells after scan, clock tree and repair
+     - about 88,400
+     - layout flow, run 09 and the sign-off layout
+
+Scan adds no cells, since every flop is swapped for its scan twin in place,
+but it grows the flops' area. The clock tree, the port buffers and the setup
+and hold repairs add the other 31,700 cells, of which about 7,000 are hold
+buffers.
 
 Cells and flops
 ---------------
@@ -666,7 +694,10 @@ Outline
 At the 66% starting utilization with the SRAMs, the core is
 (33,708 + 10,000) / 0.66 = 66,220 um2. With the 1.5:1 outline and its long
 edges west and east, it is 210.1 um wide and 315.2 um tall. The outline is
-fixed at RTL freeze from the synthesized area, by the same arithmetic.
+fixed at RTL freeze from the synthesized area, by the same arithmetic. The
+frozen outline is 211.464 um by 317.25 um (core 207.144 um by 312.93 um), with
+18.35 um bank channels, which gives 65.9% utilization with the SRAMs once the
+flops are counted as scan flops.
 
 Columns, channels and band
 --------------------------
