@@ -231,6 +231,18 @@ module almandine_iotlb_tb;
   bit ring_out_seen_valid;
   logic [31:0] ring_out_last_data;
   bit ring_ready_always;
+  logic [31:0] ring_in_header;
+
+  // counter reads judged to the core cycle
+  int exact_phase;             // 0 off, 1 base read in a quiet core, 2 reads under traffic
+  longint exact_payload_edge [$];
+  longint exact_payload_cycle [$];
+  logic [31:0] exact_base_value;
+  longint exact_base_total;
+  int exact_judged;
+  realtime core_edge_time [longint];
+  realtime ring_edge_time [longint];
+  longint lookups_through [longint];
 
   bit chains_present;
   bit outputs_unjudged;
@@ -275,6 +287,9 @@ module almandine_iotlb_tb;
       ring_clk = 0;
     end
   end
+
+  always @(posedge clk) if (exact_phase != 0) core_edge_time[cycle] = $realtime;
+  always @(posedge ring_clk) if (exact_phase != 0) ring_edge_time[ring_cycle] = $realtime;
 
   always @(negedge rst_n) if (started && ring != null) ring.core_reset_edge(1, $realtime);
   always @(posedge rst_n) if (started && ring != null) ring.core_reset_edge(0, $realtime);
@@ -597,6 +612,7 @@ module almandine_iotlb_tb;
       cmd_fire = 0;
       cpl_seen_valid = 0;
     end
+    if (exact_phase != 0) lookups_through[cycle] = lk_accepts[0] + lk_accepts[1];
     model.step(cycle);
     model.check_timeouts(cycle);
     if (scan_en && scan_out !== 4'b0) chains_present = 1;
@@ -815,8 +831,16 @@ module almandine_iotlb_tb;
     end else if (!low) begin
       if (ring_in_valid && ring_in_ready) begin
         ring_fire = 1;
-        if (ring_word_index == 0) ring.header_taken(ring_in_data, cycle, $realtime);
-        else ring.payload_taken(ring_in_data, cycle, $realtime);
+        if (ring_word_index == 0) begin
+          ring.header_taken(ring_in_data, cycle, $realtime);
+          ring_in_header = ring_in_data;
+        end else begin
+          ring.payload_taken(ring_in_data, cycle, $realtime);
+          if (exact_phase != 0 && ring_in_header[31:22] == {8'd0, OP_READ} && ring_in_header[7:0] == REG_COUNTER0) begin
+            exact_payload_edge.push_back(ring_cycle);
+            exact_payload_cycle.push_back(cycle);
+          end
+        end
         ring_word_index = 1 - ring_word_index;
         ring_in_count++;
       end
@@ -835,6 +859,8 @@ module almandine_iotlb_tb;
           ring_out_index = 1;
         end else begin
           ring.frame_out(ring_out_header, ring_out_data, ring_out_first_cycle, ring_out_first_time, cycle, ring_ready_always);
+          if (exact_phase != 0 && ring_out_header[31:23] == {8'd0, 1'b1} && ring_out_header[7:0] == REG_COUNTER0)
+            exact_read_answer(ring_out_header, ring_out_data);
           ring_out_index = 0;
           ring_out_pending = 0;
         end
@@ -862,6 +888,57 @@ module almandine_iotlb_tb;
     ring_in_valid = ring_busy;
     ring_out_ready = ring_ready_always || $urandom_range(99) < ring_ready_percent;
   end
+
+  // EXACT COUNTER READS
+  // These reads are judged to the core cycle, which the interface leaves open. The node raises req at the ring
+  // edge after the payload, the core takes it through two flops and snapshots two cycles later, and a lookup
+  // reaches counter 0 one edge after its transfer. So a read holds the lookups taken up to one edge after the
+  // first core edge that sees req. Where a core edge falls on the req edge itself, either count is accepted.
+  function automatic void exact_read_answer(logic [31:0] header, logic [31:0] payload);
+    longint payload_edge, from;
+    longint first_seen [2];
+    realtime req_time;
+    bit matched;
+    if (exact_payload_edge.size() == 0) begin
+      fail($sformatf("answer %h %h to a counter read that was never sent", header, payload));
+      return;
+    end
+    payload_edge = exact_payload_edge.pop_front();
+    from = exact_payload_cycle.pop_front();
+    if (header[22]) begin
+      fail("counter read answered RESP_ERR with the core out of reset");
+      return;
+    end
+    if (exact_phase == 1) begin
+      exact_base_value = payload;
+      exact_base_total = lk_accepts[0] + lk_accepts[1];
+      exact_phase = 2;
+      return;
+    end
+    if (!ring_edge_time.exists(payload_edge + 1)) begin
+      fail("no time recorded for the ring edge that raised req");
+      return;
+    end
+    req_time = ring_edge_time[payload_edge + 1];
+    for (int side = 0; side < 2; side++) begin
+      longint c;
+      c = from;
+      while (core_edge_time.exists(c) && core_edge_time[c] <= req_time + (side == 0 ? -0.0005 : 0.0005)) c++;
+      first_seen[side] = c;
+    end
+    if (!lookups_through.exists(first_seen[1] + 1)) begin
+      fail("no lookup count recorded at the edge of the snapshot");
+      return;
+    end
+    matched = 0;
+    for (longint k = first_seen[0]; k <= first_seen[1]; k++)
+      if (payload == exact_base_value + 32'(lookups_through[k + 1] - exact_base_total)) matched = 1;
+    if (!matched)
+      fail($sformatf("COUNTER0 read %0d, expected %0d: req rose at %0.3f ns, first seen at edge %0d, lookups counted up to edge %0d",
+                     payload, exact_base_value + 32'(lookups_through[first_seen[0] + 1] - exact_base_total), req_time,
+                     first_seen[0], first_seen[0] + 1));
+    exact_judged++;
+  endfunction
 
   // WAITING
   task automatic cycles(int count);
@@ -2186,6 +2263,29 @@ module almandine_iotlb_tb;
     end
     traffic_off();
     wait_quiet();
+
+    // counter 0 read to the core cycle under two lookups a cycle, from a base read in a quiet core
+    exact_judged = 0;
+    exact_phase = 1;
+    ring_read(REG_COUNTER0);
+    wait_ring_idle();
+    lk_mode = 2;
+    lk_valid_percent = 100;
+    fresh_percent = 100;
+    cycles(20);
+    for (int i = 0; i < 12; i++) begin
+      ring_read(REG_COUNTER0);
+      wait_ring_idle();
+      cycles($urandom_range(7));
+    end
+    traffic_off();
+    wait_quiet();
+    exact_phase = 0;
+    core_edge_time.delete();
+    ring_edge_time.delete();
+    lookups_through.delete();
+    $display("ring: %0d counter reads under traffic matched the count of their snapshot cycle", exact_judged);
+    if (exact_judged != 12) fail($sformatf("only %0d of 12 counter reads were judged to the core cycle", exact_judged));
     walker_on = 1;
     lk_mode = 1;
     lk_valid_percent = 70;
@@ -2372,6 +2472,9 @@ module almandine_iotlb_tb;
     ring_ready_percent = 100;
     ring_ready_always = 1;
     ring_hold_payload = 0;
+    ring_in_header = 0;
+    exact_phase = 0;
+    exact_judged = 0;
     ring_out_index = 0;
     ring_out_header = 0;
     ring_out_first_cycle = 0;
