@@ -80,8 +80,9 @@ follows.
        unknown after power-up.
      - medium
      - Each gate's enable is the group's enable or the synchronized reset.
-     - open: four-state reset simulation (own script), +test=core_reset
-       with all slots active
+     - four-state reset simulation from every clock gate closed (make
+       sim-reset, seen to fail on a gate without its reset term),
+       +test=core_reset with all slots active
    * - 9
      - If A0 meets only its own limits, B0's repairs (clock slew, SRAM
        advance at FF, high-fanout registers) exceed 3% of instances, and B0
@@ -90,8 +91,10 @@ follows.
      - A0 is built to B0's limits where B0 cannot change it. Clock slew at
        most 90 ps at SS, SRAM advance at least 30 ps at FF, high-fanout
        register classes to 90 ps, 20% free sites in the channels.
-     - open: routed slew report (nets between 90 and 120 ps, hold
-       endpoints under 10 ps), B0 instance count
+     - own measurements of the routed layout (make measure): clock-path
+       slew at most 85 ps at SS, SRAM advance at least 34.8 ps at FF, 16
+       pins on 6 nets between 90 and 120 ps, no hold endpoint under 10 ps.
+       Open: the B0 instance count comes with B0
    * - 10
      - With power on M8 and M9 only, an M8 strap parallel to the rails
        covers rails of both nets, and channels without an M9 strap have no
@@ -99,13 +102,17 @@ follows.
      - high
      - M8 only over the macro stacks. M9 vertical over every channel and at
        most 25 um apart in the band, with via stacks to M2.
-     - open: check_power_grid, sign-off IR at 2.5% per rail
+     - check_power_grid passes on both rails in the flow and in make
+       power-grid. Open: the IR drop is 88% to 92% per rail in sign-off,
+       because the bumps feed only 4 of each rail's 12 M9 straps
    * - 11
      - Fill wires cross the TLB stacks on unrepeated M5 (168 um) and reach
        84 to 103 ps of slew. No buffer fits over a macro.
      - medium
      - Crossings over macros use M6 and M7, or are repeated in a channel.
-     - open: routed slew report
+       The fill and ring pins stand over the middle channels.
+     - own measurements (make measure): 2,668 signal nets cross an SRAM,
+       worst slew 83.6 ps at SS
    * - 12
      - A requester holds a miss with epoch 1000 across ``rst_n``. The epoch
        restarts, a new invalidation activates at 1 and completes, and the

@@ -29,9 +29,12 @@ Conventions
 Ports
 =====
 
-Reset values hold from the first clock edge of the domain's reset. Valid and
-ready outputs fall with the reset input itself (section Resets at the
-Ports).
+Valid and ready outputs fall with the reset input itself (section Resets at
+the Ports). Data outputs hold their reset values from the second clock edge
+of the domain's reset. The lookup response and completion data registers
+have no reset of their own, so after the first edge they can be unknown for
+one cycle, while their valid is already low. ``ring_out_data`` is 0 from the
+first ``ring_clk`` edge.
 
 .. list-table::
    :header-rows: 1

@@ -12,11 +12,27 @@ Run   Commit   Stage         WNS     TNS      Hold    Overflow  DRC  Area    Rec
 01    7840638  synthesis     -23.5   -158     n/a     n/a       n/a  41,224  r01_trial_synthesis.rst
 02    5352429  placement     -39.0   -550     -10.2   n/a       n/a  44,695  r02_first_layout.rst
 02    5352429  detail route  (+19.9) 0        (-16.2) 106       0    45,312  r02_first_layout.rst
-03    RUN03    placement     +32.8   0        -8.6    n/a       n/a  n/a     r02_first_layout.rst
-03    RUN03    detail route  -13.8   -28.7    +14.8   143       0    45,524  r02_first_layout.rst
+03    d461401  placement     +32.8   0        -8.6    n/a       n/a  n/a     r02_first_layout.rst
+03    d461401  detail route  -13.8   -28.7    +14.8   143       0    45,524  r02_first_layout.rst
+09    f4a59b7  detail route  +42.7   0        +13.1   243       0    n/a     r04_clock_and_ports.rst
+19    eaa88ed  detail route  +10.0   0        +15.6   233       0    n/a     r04_clock_and_ports.rst
 ====  =======  ============  ======  =======  ======  ========  ===  ======  =====================================
 
 Run 02's routed slack is in parentheses because the flow timed it without the
 extracted wires (the parasitics were not read back); sign-off's own figures for
 that layout are in its record. Run 03 reads them back and also holds scan_en at
 0 in the func repair, with a second hold repair under the scan_shift constraints.
+
+Runs 04 to 19 changed the flow only, from the same netlist; the record gives
+each one's figures. Sign-off run 03 judged run 09's layout and sign-off run
+04 the layout of commit eaa88ed (run 19). Area is left out where the run
+record does not give it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7840638, the last one to change ``rtl/``, with
+``SWEEP_SLOTS = 8``. Coverage then stood at 100% of lines and 99.6% of
+branches and the mutant check at 26 of 30 and 20 of 20 (sign-off runs 03 and
+04). The outline is fixed at 211.464 um by 317.25 um. Later RTL changes need
+a reason from a report, a review or a failing test.
