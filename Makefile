@@ -32,9 +32,24 @@ check-targets: $(PNR_PLACED_DEF)
 check-flow: $(PNR_FINAL_DEF)
 	python3 scripts/check_flow.py --reports $(PNR_DIR)/reports --pending signoff/pending
 
+# Each checker must fail on its bad input.
+check-targets-bad:
+	@mkdir -p build
+	@if python3 scripts/check_targets.py --floorplan tests/cases/check_targets_bad.def \
+	  --def tests/cases/check_targets_bad.def --settings flow/config.mk > build/check_targets_bad.log 2>&1; then \
+	  cat build/check_targets_bad.log; echo "check-targets-bad: the bad floorplan passed"; exit 1; fi
+	@grep -c '^MISS' build/check_targets_bad.log | xargs echo "check-targets-bad: caught, misses:"
+
+check-flow-bad:
+	@mkdir -p build
+	@if python3 scripts/check_flow.py --reports tests/cases/flow_reports_bad --pending /dev/null \
+	  > build/check_flow_bad.log 2>&1; then \
+	  cat build/check_flow_bad.log; echo "check-flow-bad: the bad reports passed"; exit 1; fi
+	@grep -c '^FAIL' build/check_flow_bad.log | xargs echo "check-flow-bad: caught, failures:"
+
 # Checks of the routed layout that sign-off does not make, each with its bad input
-OWN_CHECKS := check-flow check-targets scan-sim scan-sim-bad measure check-measures check-measures-bad \
-  power-grid check-power check-power-bad
+OWN_CHECKS := check-flow check-flow-bad check-targets check-targets-bad scan-sim scan-sim-bad \
+  measure check-measures check-measures-bad power-grid check-power check-power-bad
 own-checks: $(PNR_FINAL_DEF)
 	$(MAKE) -k $(OWN_CHECKS)
 
@@ -58,7 +73,7 @@ ci: signoff-bench signoff-mutants sim-reset sim-reset-bad synth
 	$(MAKE) signoff-early equiv
 	$(MAKE) -k $(OWN_CHECKS)
 
-.PHONY: all check-targets check-flow own-checks signoff signoff-bench signoff-mutants signoff-early ci
+.PHONY: all check-targets check-targets-bad check-flow check-flow-bad own-checks signoff signoff-bench signoff-mutants signoff-early ci
 
 # The layout starts from the synthesized netlist, which a clean checkout builds first.
 $(PNR_DIR)/stamps/floorplan: $(SYNTH_NETLIST)
