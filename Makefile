@@ -3,6 +3,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 TOP := almandine_iotlb
+export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 CHECK_JOBS ?= 6
