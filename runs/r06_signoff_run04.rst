@@ -63,3 +63,15 @@ Not checked
   timing views are typical only, derated by 10%.
 - The IR drop stays open. The cause and the grid change it needs are in
   ``signoff/pending``.
+
+Sign-off run 05
+---------------
+
+``make signoff`` on a clean checkout of commit b583d6d rebuilt synthesis and
+the layout to GDS (the same layout as layout run 19: routed WNS +10.0 ps,
+hold +15.6 ps in the flow) and ran the whole sign-off in 52 minutes, then the
+own checks. The verdict was SIGNOFF OPEN: 28 checks passed, with record
+(every figure within 2% of run 04) and the same slack, and the IR drop open
+at the same figures. The own checks passed, with ``sram_clock_advance``,
+``ir_VDD`` and ``ir_VSS`` shown as open.
+

@@ -26,7 +26,9 @@ that layout are in its record. Run 03 reads them back and also holds scan_en at
 Runs 04 to 19 changed the flow only, from the same netlist; the record gives
 each one's figures. ``signoff.csv`` is written by the sign-off command
 (``signoff run signoff/almandine_iotlb.toml --record``) and holds the figures of
-sign-off run 04, whose record is ``r06_signoff_run04.rst``. Sign-off run 03 judged run 09's layout and sign-off run
+sign-off run 04, whose record is ``r06_signoff_run04.rst``. Sign-off run 05
+(``make signoff`` on a clean checkout of b583d6d) judged the same layout and
+matched them. Sign-off run 03 judged run 09's layout and sign-off run
 04 the layout of commit eaa88ed (run 19). Area is left out where the run
 record does not give it.
 

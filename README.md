@@ -25,7 +25,11 @@ review or a failing test. See `runs/runs.rst`.
 
 Sign-off run 04 (`signoff run signoff/almandine_iotlb.toml -j 8 --record`)
 judged commit e2c9e6d, whose layout (layout run 19, flow of commit eaa88ed)
-`make gds` builds from a clean state. Its figures are in `runs/signoff.csv`. The own checks ran on the same
+`make gds` builds from a clean state. Its figures are in `runs/signoff.csv`.
+Sign-off run 05 was `make signoff` on a clean checkout of commit b583d6d: it
+rebuilt the same layout to GDS, ended SIGNOFF OPEN with 28 checks passed
+(record within 2% of run 04) and the IR drop open, and then ran the own checks,
+which passed with the misses of `signoff/pending` shown as open. The own checks ran on the same
 layout. Records are in `runs/`.
 
 | Target | Specification | Result | Source |
