@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 160000
+cells = 114000
 
 [limits]
 ir_drop_pct = 2.5
@@ -88,3 +88,10 @@ max = 7
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 600
+
+# OUTLINE
+# Fixed at RTL freeze: 211.464 x 317.25 um, 66% utilization with the SRAMs.
+[[goal]]
+figure = "die_area_um2"
+min = 67080
+max = 67095
