@@ -1,8 +1,17 @@
+# STEPPING
+# B0 raises the hold uncertainty to 10 ps and lowers the transition limit to 90 ps.
+# Its constraints set stepping to B0 and then read these.
+if {![info exists stepping]} {
+    set stepping A0
+}
+set hold_uncertainty [dict get {A0 5 B0 10} $stepping]
+set transition_limit [dict get {A0 120 B0 90} $stepping]
+
 # CLOCKS
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
-set_clock_uncertainty -hold 5 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # The B0 change may only resize clock buffers, so the tree is held to B0's slew from the start.
 set_max_transition -clock_path 90 [all_clocks]
@@ -24,7 +33,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
-set_max_transition 120 [current_design]
+set_max_transition $transition_limit [current_design]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
