@@ -78,3 +78,65 @@ ci: signoff-bench signoff-mutants sim-reset sim-reset-bad synth
 
 # The layout starts from the synthesized netlist, which a clean checkout builds first.
 $(PNR_DIR)/stamps/floorplan: $(SYNTH_NETLIST)
+
+# B0 STEPPING
+# The ECO in tools/eco.mk makes B0 from the routed A0 layout in B0_START.
+B0_LIMITS := signoff/$(TOP)_b0.limits.toml
+B0_BAD := tests/cases/b0_bad
+B0_LIMITS_BAD := $(sort $(wildcard tests/cases/b0_limits_bad/*.toml))
+
+b0-limits:
+	python3 scripts/check_limits_diff.py --base signoff/$(TOP).limits.toml --variant $(B0_LIMITS)
+
+# The B0 layout is taken as it stands, as the measures take it.
+b0-check:
+	python3 scripts/check_b0.py --start $(B0_DIR)/start/9_final.def --def $(B0_DIR)/9_final.def \
+	  --measure $(B0_DIR)/measure/measure.rpt
+
+b0-check-measures:
+	python3 scripts/check_measures.py --report $(B0_DIR)/measure/measure.rpt --pending signoff/pending
+
+b0-check-flow:
+	python3 scripts/check_flow.py --reports $(B0_DIR)/reports --pending signoff/pending
+
+b0-checks:
+	$(MAKE) b0-measure
+	$(MAKE) -k b0-limits b0-check b0-check-measures b0-check-flow
+
+# Each bad limits file must fail, not pass or go unread.
+b0-limits-bad:
+	@mkdir -p build
+	@for limits in $(B0_LIMITS_BAD); do \
+	  python3 scripts/check_limits_diff.py --base signoff/$(TOP).limits.toml --variant $$limits \
+	    > build/b0_limits_bad.log 2>&1; status=$$?; \
+	  [ $$status = 1 ] || { cat build/b0_limits_bad.log; echo "b0-limits-bad: $$limits gave status $$status, not 1"; exit 1; }; \
+	  grep '^FAIL' build/b0_limits_bad.log | head -1 | sed "s|^|$$(basename $$limits): |"; \
+	done
+	@echo "b0-limits-bad: every bad copy of the limits was caught"
+
+# A bad B0 case must give the status named and fail the keys named: $(1) B0 DEF,
+# $(2) measure report, $(3) status, $(4) failing keys.
+define b0_case
+	@out=$$(python3 scripts/check_b0.py --start $(B0_BAD)/start.def --def $(B0_BAD)/$(1) --measure $(B0_BAD)/$(2)); \
+	  status=$$?; \
+	  [ $$status = $(3) ] || { echo "$$out"; echo "b0-checks-bad: $(1) with $(2) gave status $$status, not $(3)"; exit 1; }; \
+	  for key in $(4); do \
+	    echo "$$out" | grep -q "^FAIL .*($$key)$$" || { echo "$$out"; echo "b0-checks-bad: $(1) with $(2) did not fail $$key"; exit 1; }; \
+	  done
+endef
+
+b0-checks-bad: b0-limits-bad
+	$(call b0_case,start.def,met.rpt,0,)
+	$(call b0_case,touched.def,met.rpt,1,touched_share macro_placement)
+	$(call b0_case,start.def,over.rpt,1,hold_buffer_area clock_path_slew)
+	$(call b0_case,unplaced.def,met.rpt,2,)
+	$(call b0_case,start.def,missing.rpt,2,)
+	@echo "b0-checks-bad: every bad B0 case was judged as it should be"
+
+signoff-b0: b0
+	signoff run signoff/$(TOP)_b0.toml -D b0=$(B0_DIR) -j $(SIGNOFF_JOBS)
+	$(MAKE) b0-checks equiv-b0
+
+OWN_CHECKS += b0-limits b0-checks-bad
+
+.PHONY: b0-limits b0-limits-bad b0-check b0-check-measures b0-check-flow b0-checks b0-checks-bad signoff-b0

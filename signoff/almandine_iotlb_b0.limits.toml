@@ -1,0 +1,97 @@
+kind = "block"
+kit = "asap7"
+cells = 114000
+
+[limits]
+ir_drop_pct = 2.5
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+max_slew_ns = 0.090
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "lk*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "wf_*"
+modes = ["func"]
+input_pct = [0, 35]
+output_pct = [0, 35]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# PERFORMANCE
+[[goal]]
+figure = "bench_lookup_rate"
+min = 2.0
+
+[[goal]]
+figure = "bench_hit_latency_max"
+max = 7
+
+[[goal]]
+figure = "bench_sweep_cycles"
+max = 600
+
+# OUTLINE
+# Fixed at RTL freeze: 211.464 x 317.25 um, 66% utilization with the SRAMs.
+[[goal]]
+figure = "die_area_um2"
+min = 67080
+max = 67095
