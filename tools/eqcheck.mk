@@ -34,3 +34,13 @@ eqcheck: $(EQ_DIR)/pass
 equiv: eqcheck
 
 .PHONY: equiv
+
+# B0
+# The ECO's netlist is taken as built (-o), so that the rules of the A0 layout, which
+# name the netlist they prove, do not remake it.
+equiv-b0:
+	@test -f $(B0_DIR)/9_final.v || { echo "equiv-b0: no B0 netlist in $(B0_DIR)"; exit 1; }
+	@$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(B0_DIR)/9_final.v EQ_DIR=$(B0_DIR)/eqcheck \
+	  EQ_RUN=$(abspath $(realpath $(B0_DIR)))/eqcheck -o $(B0_DIR)/9_final.v
+
+.PHONY: equiv-b0

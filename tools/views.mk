@@ -1,0 +1,181 @@
+# HAND-OFF VIEWS
+# laypnr writes the views of a routed layout for the chip's top level into LAYOUT/handoff:
+#   make handoff                          A0, from build/pnr
+#   make handoff-b0                       B0, from build/b0 with the constraints of constraints/b0
+#   make handoff LAYOUT=DIR STEPPING=B0   any routed folder that holds 9_final.odb and 9_final.gds
+# The layout is taken as it stands. No rule here has a layout file as a prerequisite,
+# because pnr.mk's stamps would then redo stages on any new constraint.
+
+LAYOUT ?= $(PNR_DIR)
+STEPPING ?= A0
+B0_LAYOUT ?= $(or $(B0_DIR),build/b0)
+VIEWS_THREADS ?= 2
+
+HANDOFF_DIR = $(LAYOUT)/handoff
+HANDOFF_WORK = $(LAYOUT)/handoff_work
+HANDOFF_LOGS = $(HANDOFF_WORK)/logs
+HANDOFF_STAMP = $(HANDOFF_WORK)/layout.sha256
+VIEW_BASE = $(HANDOFF_DIR)/$(DESIGN_NAME)
+
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func scan_shift
+LEF_PINS_BAD := tests/cases/lef_pins_bad
+
+# B0's mode files set the stepping and read A0's.
+SDC_DIR_A0 := constraints
+SDC_DIR_B0 := constraints/b0
+HANDOFF_SDC_DIR = $(or $(SDC_DIR_$(STEPPING)),$(error handoff: STEPPING must be A0 or B0, not $(STEPPING)))
+HANDOFF_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/b0/*.sdc))
+HANDOFF_SDC_COPY = $(HANDOFF_WORK)/constraints
+
+HANDOFF_VIEWS = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_BASE)_$(mode).sdc) \
+  $(HANDOFF_DIR)/README.rst
+
+.PHONY: handoff handoff-b0 check-lef-pins check-lef-pins-bad VIEWS_FORCE
+
+handoff: $(HANDOFF_VIEWS)
+	@python3 scripts/check_lef_pins.py --lef $(VIEW_BASE).lef --order $(PIN_ORDER)
+	@echo "handoff: $(STEPPING) views of $(LAYOUT) in $(HANDOFF_DIR)"
+	@cd $(HANDOFF_DIR) && du -h --apparent-size $(notdir $(HANDOFF_VIEWS))
+
+handoff-b0:
+	$(MAKE) handoff LAYOUT=$(B0_LAYOUT) STEPPING=B0
+
+# $(1) view, $(2) log name, $(3) settings, $(4) files written
+define views_run
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	@rm -f $(4)
+	@echo "handoff: $(2)"
+	@start=$$SECONDS; \
+	  RESULTS_DIR=$(LAYOUT) VIEWS_DIR=$(HANDOFF_DIR) VIEW=$(1) NUM_CORES=$(VIEWS_THREADS) $(3) \
+	  $(PNR_ROUTER) -exit flow/views.tcl > $(HANDOFF_LOGS)/$(2).log 2>&1 \
+	  || { tail -25 $(HANDOFF_LOGS)/$(2).log; exit 1; }; \
+	  for file in $(4); do \
+	    test -s $$file || { echo "handoff: $(2) wrote no $$file, log in $(HANDOFF_LOGS)/$(2).log"; exit 1; }; \
+	  done; \
+	  echo "handoff: $(2) took $$((SECONDS - start)) s"
+endef
+
+# LAYOUT
+$(HANDOFF_STAMP): VIEWS_FORCE
+	@test -f $(LAYOUT)/9_final.odb -a -f $(LAYOUT)/9_final.gds \
+	  || { echo "handoff: no routed layout (9_final.odb, 9_final.gds) in $(LAYOUT)"; exit 1; }
+	@python3 flow/stamp.py $@ $(LAYOUT)/9_final.odb $(LAYOUT)/9_final.gds -- $(STEPPING)
+
+$(VIEW_BASE).gds: $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $(LAYOUT)/9_final.gds $@
+
+# ABSTRACT, NETLIST AND WIRES
+$(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).spef &: $(HANDOFF_STAMP) flow/views.tcl
+	$(call views_run,abstract,abstract,,$(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).spef)
+
+# TIMING VIEWS
+# The views are written from a copy of the constraints without set_driving_cell. A model
+# writer that counts the clock port's driver adds its delay to every arc (about 25 ps on
+# ASAP7). laypnr 0.25.0 wrote the same TT view from either, and the copy guards against a
+# version that counts it. The SDC views keep the drivers.
+$(HANDOFF_SDC_COPY)/copied: $(HANDOFF_CONSTRAINTS) tools/views.mk
+	@rm -rf $(@D)
+	@if grep -q '^[[:space:]]*set_driving_cell.*\\$$' $(HANDOFF_CONSTRAINTS); then \
+	  echo "handoff: a set_driving_cell line runs on to the next, which the copy cannot drop"; exit 1; fi
+	@for file in $(HANDOFF_CONSTRAINTS); do \
+	  copy=$(HANDOFF_WORK)/$$file; mkdir -p $$(dirname $$copy); \
+	  { echo "# $$file without its driving cells, copied by make for the timing views"; \
+	    grep -v '^[[:space:]]*set_driving_cell' $$file; } > $$copy; \
+	done
+	@if grep -rq set_driving_cell $(@D); then \
+	  grep -rn set_driving_cell $(@D); echo "handoff: driving cells left in the copied constraints"; exit 1; fi
+	@echo "handoff: constraints copied without $$(cat $(HANDOFF_CONSTRAINTS) | grep -c '^[[:space:]]*set_driving_cell') set_driving_cell lines"
+	@touch $@
+
+# Only the corner's own libraries are loaded in each session.
+$(VIEW_BASE)_%.lib: $(VIEW_BASE).spef $(HANDOFF_SDC_COPY)/copied flow/views.tcl
+	$(call views_run,timing,timing_$*,VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_WORK)/$(HANDOFF_SDC_DIR)/func.sdc,$@)
+
+# CONSTRAINTS BY MODE
+$(VIEW_BASE)_%.sdc: $(VIEW_BASE).spef $(HANDOFF_CONSTRAINTS) flow/views.tcl
+	$(call views_run,constraints,sdc_$*,VIEW_MODE=$* VIEW_SDC=$(HANDOFF_SDC_DIR)/$*.sdc,$@)
+
+# README
+define HANDOFF_README
+=================================
+almandine_iotlb views, $(STEPPING)
+=================================
+
+These are the views of the routed almandine_iotlb block of stepping $(STEPPING), which
+``make handoff LAYOUT=$(LAYOUT) STEPPING=$(STEPPING)`` wrote from the layout in
+``$(LAYOUT)``. The block is one flat level in ASAP7 with 24 fakeram_256x128 SRAMs.
+Its clocks are clk (833 ps) and ring_clk (4 ns).
+
+Views
+=====
+
+==================================  ==========================================================
+File                                Contents
+==================================  ==========================================================
+almandine_iotlb.gds                 the layout's GDS (9_final.gds), with the SRAMs as empty cells
+almandine_iotlb.lef                 abstract: signal pins, VDD and VSS on M9, each layer in use blocked
+almandine_iotlb.v                   routed netlist, without supply connections
+almandine_iotlb.spef                extracted wires, for every corner
+almandine_iotlb_ss.lib              timing view at SS (0.63 V, 100 C), function mode
+almandine_iotlb_tt.lib              timing view at TT (0.70 V, 25 C), function mode
+almandine_iotlb_ff.lib              timing view at FF (0.77 V, 0 C), function mode
+almandine_iotlb_func.sdc            constraints of the function mode
+almandine_iotlb_scan_shift.sdc      constraints of the scan shift mode
+==================================  ==========================================================
+
+How they were made
+==================
+
+- Each timing view comes from a router session of its own, with only that corner's
+  libraries loaded, the extracted wires and the function mode's constraints with
+  clocks propagated. The constraints were a copy without set_driving_cell, so that the
+  clock port's driver is not counted into every arc. The SDC files keep the drivers.
+- The SDC files are the mode constraints as the router read them behind the clock tree.
+  Port budgets refer to the register nearest the mean clock arrival at SS and FF, as in
+  the layout flow.
+- The platform's extraction rules hold one process model, so one SPEF serves SS, TT
+  and FF. Sign-off also extracts ASAP7 with a single set.
+
+Estimates and limits
+====================
+
+- The SRAM has a typical view only. Every view uses it, with the SDC's derate of 10%
+  either way, so arcs through the SRAMs are estimates at every corner.
+- The router writes the clock-to-output arcs without the SDC's derates (5% on cells and
+  nets), while the setup, hold and clock-tree arcs include them. The output arcs are
+  therefore about 5% optimistic, late and early.
+- scan_en has no arcs, because the function mode holds it low. Inputs that drive only
+  their port buffer have none either.
+- The views have not been compared with sign-off's timing of the block.
+endef
+
+$(HANDOFF_DIR)/README.rst: export HANDOFF_TEXT = $(HANDOFF_README)
+$(HANDOFF_DIR)/README.rst: $(HANDOFF_STAMP) tools/views.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' "$$HANDOFF_TEXT" > $@
+	@echo "handoff: README.rst"
+
+# PIN CHECK
+check-lef-pins:
+	python3 scripts/check_lef_pins.py --lef $(VIEW_BASE).lef --order $(PIN_ORDER)
+
+# The first line of each .expect file gives the exit status, the others lines that the
+# output must hold. tolerated.lef must pass: pins on two layers swapped by one place.
+check-lef-pins-bad:
+	@for expect in $(LEF_PINS_BAD)/*.expect; do \
+	  case=$${expect%.expect}; name=$$(basename $$case); \
+	  want=$$(sed -n '1s/^exit \([0-2]\)$$/\1/p' $$expect); \
+	  [ -n "$$want" ] || { echo "$$name: no exit status on the first line of $$expect"; exit 1; }; \
+	  output=$$(python3 scripts/check_lef_pins.py --lef $$case.lef --order $(LEF_PINS_BAD)/order.txt \
+	    --macro lef_pins_case); \
+	  status=$$?; \
+	  if [ $$status -ne $$want ]; then echo "$$output"; echo "$$name: exit $$status, not $$want"; exit 1; fi; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" <<< "$$output" || { echo "$$output"; echo "$$name: missing '$$line'"; exit 1; }; \
+	  done < <(tail -n +2 $$expect); \
+	  echo "$$name: exit $$status as expected, $$(grep -c '^FAIL' <<< "$$output") failures"; \
+	done
