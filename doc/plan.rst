@@ -748,19 +748,121 @@ alone reaches 84 to 103 ps.
 Power grid
 ----------
 
-- Standard-cell rails on M1 and M2.
-- M8 (horizontal, like the rails) only over the macro stacks, joining the
-  macros' M4 power pins by via stacks. Over cell rows, an M8 strap would
-  cover rails of both nets that no via could then reach.
-- M9 vertical, with a VDD and a VSS strap over every channel (52.5 um
-  apart) and at most 25 um apart in the band. In the band that is two more
-  pairs between neighbouring channels and one pair near each outer edge.
-  M9 feeds the rows by via stacks down to M2.
+The first grid (M8 over the stacks only, three M9 pairs in each bank pitch)
+read 88% and 92% of static drop in sign-off run 04, because the bumps reached
+only 4 of each rail's 12 M9 straps and nothing but the M2 rails tied the
+straps together. The grid is now built as follows.
 
-The IR-drop model feeds each rail at the chip's pads (Integration Notes,
-section Power) through the M9 straps under each pad, and adds 4 mW per macro
-(96 mW for the 24). The logic power comes from the workload run (to be
-measured).
+- Standard-cell rails on M1 and M2.
+- M9, vertical, over the whole die: 2 um straps with 1 um gaps, VDD and VSS
+  alternating, a strap of each net every 6 um. Every pad covers two or three
+  straps of its own net.
+- M8, horizontal, over every SRAM: 2 um straps with 1 um gaps at the same 6 um
+  per net, joined to every M9 strap that crosses them. The straps of abutted
+  SRAMs are joined across the abutment, so M8 runs across each pair of stacks.
+- In each SRAM, two M7 risers of each net (416 nm, at a quarter and three
+  quarters of its width) join every M4 supply pin below them and every M8
+  strap above them. Sign-off spreads an SRAM's current over its pins, which
+  are 96 nm wide and 16.7 um long. A single via array at the middle of each
+  pin left 35 to 40 mV in the pins alone.
+- One VDD and VSS pair of M8 bridges crosses each channel in the middle of
+  every SRAM row, so the M9 straps over the channel join those over the
+  stacks. The rows under a bridge and 1 um on either side are removed (81
+  rows, about 110,000 channel sites). Elsewhere no M8 runs over rows, because
+  the deck's M8.S.8 rule wants 1 um beside any M8 edge over 1 um long.
+- Via stacks from M9 to the M2 rails stand on chosen M9 pairs only, with
+  their M4 and M6 pads on the routing tracks. In the band there are two pairs
+  over each pair of stacks and one over each edge stack, and none over the
+  channel mouths. In each channel the pair nearest its middle carries them.
+
+Drop budget
+~~~~~~~~~~~
+
+Sign-off takes the drop at the typical corner at 0.7 V, on the workload
+power of the final netlist, and adds 4 mW to each macro. Sign-off run 04 read
+192.6 mW, of which 177.1 mW were the 24 SRAMs (7.38 mW each, the view's
+3.38 mW and the added 4 mW). The workload power therefore already holds the
+4 mW per macro, and each rail carries about 275 mA: 10.5 mA into each SRAM
+and 22 mA into the standard cells.
+
+Sign-off gives M8 and M9 the sheet resistance of M7, 0.401 ohm per square,
+so a 2 um strap has 0.20 ohm/um. A V8 cut has 6.3 ohm, V4 and V5 11.8 ohm,
+V6 and V7 8.2 ohm. A 96 nm M4 pin has 5.1 ohm/um, an M2 rail 46 ohm/um and an
+M1 rail 70 ohm/um.
+
+The limit is 2.5% of 0.7 V, 17.5 mV per rail, shared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - segment
+     - budget
+     - basis
+   * - pad to M9
+     - 1 mV
+     - 6 to 9 feed points of 2 um on two or three straps under each pad,
+       about 9 mA a pad
+   * - M9 and M8 to an SRAM
+     - 8 mV
+     - 10.5 mA over the 84 um of an SRAM, 2.8 straps of a net over a
+       single stack (0.072 ohm/um), fed from one side over 40 um where the
+       next pad of the net is 42 um up: 7.2 mV
+   * - risers and arrays into an SRAM
+     - 2 mV
+     - 220 stacks of four V4 cuts, one V5 and four V6 per net (17 ohm
+       each): 0.8 mV; M7 to M8 arrays of 72 cuts, below 0.1 mV
+   * - rail between stack columns
+     - 3 mV
+     - 0.38 uA per um of rail at the mean cell current; at three times that
+       density a 35 um span across a channel mouth gives 1.9 mV, and a
+       9 um overhang in a channel 0.7 mV
+   * - reserve
+     - 3.5 mV
+     -
+
+Each SRAM column on its own line (M9 and M8, risers, pins), from the flow's
+static analysis of the grid with the SRAM power alone (layout stage pdn):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SRAM column (x of its middle)
+     - pads over it
+     - VDD
+     - VSS
+   * - east walk-cache column at the core edge (200.9 um,
+       ``u_bank3.u_nwc_way1`` and the TLB ways above)
+     - all of its width
+     - 5.0 mV
+     - 7.4 mV
+   * - west edge column (10.5 um)
+     - half of its width
+     - 5.3 mV
+     - 8.3 mV
+   * - bank 0 east and bank 1 west (45.6 and 62.3 um)
+     - middle 16 um of the pair
+     - 5.7 mV
+     - 8.5 mV
+   * - bank 1 east and bank 2 west (97.4 and 114.1 um)
+     - middle 16 um of the pair
+     - 5.9 mV
+     - 7.9 mV
+   * - bank 2 east and bank 3 west (149.2 and 165.9 um)
+     - west 16 um of the pair
+     - 5.7 mV
+     - 8.7 mV
+
+The worst SRAM is at the bottom of its column on VSS, since the VSS pads
+stand at 50 um and above, so the walk-cache SRAMs are fed from their top.
+The cells' drop adds on top of these at their own rows, and the whole
+layout is judged by the flow's own analysis and sign-off's ir check.
+
+The flow's static analysis reads the same corner, supply, feed points, sheet
+resistances and SRAM power as sign-off. Its cell power comes from the
+analysis's default activity, not from the workload, so its cell share is an
+estimate.
 
 
 Clocking

@@ -1,6 +1,42 @@
-source $::env(FLOW_DIR)/load.tcl
-load_stage $results/9_final.odb 1
-read_spef $results/9_final.spef
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# TYPICAL CORNER
+# Sign-off takes the drop at the typical corner, so this session reads only that one.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+foreach vt {RVT LVT SLVT} {
+  foreach name [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
+                  OA_${vt}_TT_nldm_211120.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+set layout $::env(POWER_LAYOUT)
+read_db $layout
+if {[file exists [file rootname $layout].spef]} {
+  read_spef [file rootname $layout].spef
+}
+read_sdc $::env(SDC_FILE)
+
+# SHEET RESISTANCE
+# The platform gives resistance per um at the minimum width. Per square that is the
+# figure times the width, and M8 and M9, which it leaves out, take M7's. Cuts are in ohms.
+set tech [ord::get_db_tech]
+foreach {layer per_um} {M1 70.4175 M2 46.2311 M3 36.3251 M4 20.3083 M5 19.3005 M6 11.8619 M7 12.5311} {
+  set width [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+  [$tech findLayer $layer] setResistance [expr {$per_um * $width}]
+}
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
+}
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [$tech findLayer $cut] setResistance $ohms
+}
 
 set out $::env(POWER_DIR)
 file mkdir $out
@@ -85,10 +121,9 @@ foreach net $nets {
 }
 
 # SUPPLY AND SRAM POWER
-# The slow Liberty is at 0.63 V, but the supply is 0.7 V at every corner, and cell
-# currents are taken at that voltage.
-set corner slow
-set_pdnsim_net_voltage -net VDD -voltage $supply -corner $corner
+set corner [sta::cmd_scene]
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # Sign-off adds the fixed SRAM power of the locked limits to what the SRAM's view
 # gives. The setting replaces the computed power, so it is given the sum.
@@ -98,12 +133,12 @@ close $file
 if {!$found} {
   error "power_grid: $::env(POWER_LIMITS) gives no SRAM power"
 }
-set scene [sta::find_scene $corner]
+set scene $corner
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   set name [$inst getName]
   set computed [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]
-  set_pdnsim_inst_power -inst $name -power [expr {$computed + $sram_mw / 1000.0}] -corner $corner
+  set_pdnsim_inst_power -inst $name -power [expr {$computed + $sram_mw / 1000.0}]
 }
 
 # DROP
@@ -112,7 +147,7 @@ foreach net $nets {
   if {[dict get $fed $net] == 0} {
     puts "power_grid: the power file gives no source on $net"
   } elseif {[catch {
-    tee -variable log [list analyze_power_grid -net $net -corner $corner -vsrc $out/sources_$net.loc \
+    tee -variable log [list analyze_power_grid -net $net -vsrc $out/sources_$net.loc \
       -voltage_file $out/voltage_$net.csv -error_file $out/ir_$net.rpt]
   } message]} {
     puts "power_grid: $message"
@@ -120,9 +155,27 @@ foreach net $nets {
   if {[regexp {Total power\s*:\s*(\S+) W} $log -> watts]
       && [regexp {Worstcase IR drop\s*:\s*(\S+) V} $log -> drop]} {
     puts $report [format "ir %s corner %s supply_v %.3f power_mw %.1f worst_mv %.1f worst_pct %.2f" \
-      $net $corner $supply [expr {$watts * 1000}] [expr {$drop * 1000}] [expr {100 * $drop / $supply}]]
+      $net typical $supply [expr {$watts * 1000}] [expr {$drop * 1000}] [expr {100 * $drop / $supply}]]
   } else {
     puts $report "ir $net failed"
+    continue
+  }
+
+  # Worst instance pin of the drop
+  set worst {}
+  set file [open $out/voltage_$net.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] instance terminal layer x y volts
+    set lost [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    if {![llength $worst] || $lost > [lindex $worst 0]} {
+      set worst [list $lost $x $y $instance]
+    }
+  }
+  close $file
+  if {[llength $worst]} {
+    puts $report [format "worst %s x %.3f y %.3f mv %.1f instance %s" $net {*}[lrange $worst 1 2] \
+      [expr {1000 * [lindex $worst 0]}] [lindex $worst 3]]
   }
 }
 

@@ -13,6 +13,7 @@ GRID = re.compile(r"grid (\w+) (pass|fail) unconnected_shapes (\d+) unconnected_
 SOURCES = re.compile(r"sources (\w+) points (\d+) on_strap (\d+)")
 DROP = re.compile(rf"ir (\w+) corner (\w+) supply_v {NUMBER} power_mw {NUMBER} worst_mv {NUMBER} worst_pct {NUMBER}")
 NO_DROP = re.compile(r"ir (\w+) failed")
+WORST = re.compile(rf"worst (\w+) x {NUMBER} y {NUMBER} mv {NUMBER} instance (\S+)")
 
 
 def read_pending(path):
@@ -26,13 +27,13 @@ def read_pending(path):
 
 def read_report(path):
     """Entries by kind and net, and the lines that could not be read."""
-    entries = {"grid": {}, "sources": {}, "ir": {}}
+    entries = {"grid": {}, "sources": {}, "ir": {}, "worst": {}}
     problems = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         line = " ".join(line.split())
         if not line:
             continue
-        for kind, pattern in (("grid", GRID), ("sources", SOURCES), ("ir", DROP), ("ir", NO_DROP)):
+        for kind, pattern in (("grid", GRID), ("sources", SOURCES), ("ir", DROP), ("ir", NO_DROP), ("worst", WORST)):
             match = pattern.fullmatch(line)
             if match:
                 break
@@ -97,6 +98,9 @@ def main():
                                 f"at {corner} (limit {limit_pct}%)"))
             else:
                 results.append((None, False, f"supply of {net} given as {supply} V"))
+            worst = entries["worst"].get(net)
+            if worst is not None:
+                print(f"info  worst {net} node at ({worst[2]}, {worst[3]}) um, {worst[4]} mV, instance {worst[5]}")
 
     failed = 0
     for key, met, text in results:

@@ -5,9 +5,8 @@ import sys
 from pathlib import Path
 
 # BUMPS
-# Each rail's pads stand on a 50 um grid whose first column is on that rail's
-# westmost M9 strap. VSS rows sit half a pitch above VDD rows, so that the pads
-# of a strap pair over one channel do not touch.
+# Pads stand in columns 50 um apart, the first on the westmost M9 strap. Along each
+# column VDD and VSS alternate every 25 um, VDD first.
 PITCH = 50.0            # um between pads of one rail, both ways
 PAD = 16.0              # um, square pad
 FIRST_ROW = {"VDD": 25.0, "VSS": 50.0}   # um above the die's bottom edge
@@ -49,7 +48,7 @@ def sources(box, straps, net):
     points, bare = [], 0
     if not straps.get(net):
         return points, bare
-    x = min(strap[0] for strap in straps[net])
+    x = min(strap[0] for straps_of_net in straps.values() for strap in straps_of_net)
     while x <= right - half:
         y = bottom + FIRST_ROW[net]
         while y <= top - half:
