@@ -1,5 +1,6 @@
 # POWER GRID
-# laypnr reads the routed layout of PNR_DIR for the grid check and the static drop.
+# laypnr reads the routed layout of PNR_DIR for the grid check and the static drop,
+# at the typical corner that sign-off's drop check uses.
 # The rule never rebuilds a layout (the stages' stamps would redo them on any new
 # constraint), so the layout flow runs first.
 POWER_DIR ?= $(PNR_DIR)/power
@@ -13,6 +14,7 @@ power-grid:
 	@rm -f $(POWER_DIR)/power.rpt
 	@echo "power grid of $(PNR_DIR), results in $(POWER_DIR)"
 	@REPORTS_DIR=$(POWER_DIR) POWER_DIR=$(POWER_DIR) POWER_SOURCES=$(POWER_SOURCES) POWER_LIMITS=$(POWER_LIMITS) \
+	  POWER_LAYOUT=$(PNR_DIR)/9_final.odb \
 	  $(PNR_ROUTER) -exit flow/power_grid.tcl > $(POWER_DIR)/power_grid.log 2>&1 \
 	  || { tail -25 $(POWER_DIR)/power_grid.log; exit 1; }
 	@cat $(POWER_DIR)/power.rpt
@@ -35,4 +37,8 @@ check-power-bad:
 	  echo "$$name: caught, $$(grep -c '^FAIL' <<< "$$output") failures"; \
 	done
 
-.PHONY: power-grid check-power check-power-bad
+# The feed points follow the M9 straps of the grid stage; write them again after a grid change.
+power-sources: $(PNR_DIR)/3_pdn.odb
+	python3 scripts/power_sources.py $(PNR_DIR)/3_pdn.def -o $(POWER_SOURCES)
+
+.PHONY: power-grid power-sources check-power check-power-bad
