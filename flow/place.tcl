@@ -2,6 +2,41 @@ source $::env(FLOW_DIR)/load.tcl
 load_stage $results/3_pdn.odb
 run_hook PRE_GLOBAL_PLACE_TCL
 
+# SCREENS UNDER THE RAIL STACKS
+# A column of rail stacks leaves its gcells about half their vertical tracks, and cells
+# placed under it have no room for their pin wires, so global placement sees the
+# columns at a quarter of the density. Fixed taps stand under some of them, so the
+# screens go before legalization.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stacks [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[[$via getBottomLayer] getName] ne "M2"} continue
+      dict lappend stacks [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+set screens 0
+dict for {x ys} $stacks {
+  set ys [lsort -integer $ys]
+  set start [lindex $ys 0]
+  set last $start
+  foreach y [concat [lrange $ys 1 end] [expr {[lindex $ys end] + 10 * $dbu}]] {
+    if {$y - $last > 5 * $dbu} {
+      create_blockage -region [list [expr {($x - $dbu) / double($dbu)}] [expr {$start / double($dbu) - 0.27}] \
+        [expr {($x + $dbu) / double($dbu)}] [expr {$last / double($dbu) + 0.27}]] -max_density 25
+      incr screens
+      set start $y
+    }
+    set last $y
+  }
+}
+puts "place: $screens screens under rail stack columns"
+
 # FIRST PLACEMENT, FOR THE SCAN ORDER
 set density $::env(PLACE_DENSITY)
 global_placement -density $density {*}$::env(GLOBAL_PLACEMENT_ARGS)
@@ -11,6 +46,11 @@ global_connect
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $density {*}$::env(GLOBAL_PLACEMENT_ARGS)
 run_hook POST_GLOBAL_PLACE_TCL
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # PORT BUFFERS
 # Every input meets a buffer first. Inputs that the buffering leaves out, such as
