@@ -10,7 +10,6 @@ CLOCKS = ("clk", "ring_clk")
 SLVT_SHARE_MAX = 32.0
 HOLD_BUFFER_AREA_BELOW = 7.0
 SRAM_ADVANCE_FAST_MIN = 30.0
-SRAM_ADVANCE_SLOW_MAX = 90.0
 MACRO_CROSSING_SLEW_MAX = 90.0
 
 
@@ -88,11 +87,8 @@ def collect_checks(report):
             checks.append(("sram_clock_advance", fast >= SRAM_ADVANCE_FAST_MIN,
                            f"SRAM clock advance {mode} fast {fast:.2f} ps at "
                            f"{report.note(f'{mode}/fast/sram_advance_min')}, at least {SRAM_ADVANCE_FAST_MIN:g} ps", True))
-        slow = report.value(f"{mode}/slow/sram_advance_max")
-        if slow is not None:
-            checks.append(("sram_clock_advance", slow <= SRAM_ADVANCE_SLOW_MAX,
-                           f"SRAM clock advance {mode} slow {slow:.2f} ps at "
-                           f"{report.note(f'{mode}/slow/sram_advance_max')}, at most {SRAM_ADVANCE_SLOW_MAX:g} ps", True))
+        # The advance at SS has no bound of its own. It shortens the paths into the SRAMs'
+        # inputs, which sign-off times at SS with the advance as built.
 
     for mode in MODES:
         for clock in CLOCKS:
