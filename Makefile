@@ -64,9 +64,17 @@ signoff-mutants:
 signoff-early: $(PNR_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF) -j $(CHECK_JOBS) --out build/signoff_early
 
+# A0 and B0 are each judged in full, even where the other fails, and the views of both
+# are written last. The target fails if any step did.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) signoff-b0 || status=1; \
+	  $(MAKE) handoff check-lef-pins || status=1; \
+	  $(MAKE) handoff-b0 || status=1; \
+	  $(MAKE) check-lef-pins LAYOUT=$(B0_DIR) || status=1; \
+	  exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: signoff-bench signoff-mutants sim-reset sim-reset-bad synth
@@ -134,9 +142,11 @@ b0-checks-bad: b0-limits-bad
 	@echo "b0-checks-bad: every bad B0 case was judged as it should be"
 
 signoff-b0: b0
-	signoff run signoff/$(TOP)_b0.toml -D b0=$(B0_DIR) -j $(SIGNOFF_JOBS)
-	$(MAKE) b0-checks equiv-b0
+	@status=0; \
+	  signoff run signoff/$(TOP)_b0.toml -D b0=$(B0_DIR) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) b0-checks equiv-b0 || status=1; \
+	  exit $$status
 
-OWN_CHECKS += b0-limits b0-checks-bad
+OWN_CHECKS += b0-limits b0-checks-bad check-lef-pins-bad
 
 .PHONY: b0-limits b0-limits-bad b0-check b0-check-measures b0-check-flow b0-checks b0-checks-bad signoff-b0

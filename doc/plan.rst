@@ -765,15 +765,20 @@ straps together. The grid is now built as follows.
   strap above them. Sign-off spreads an SRAM's current over its pins, which
   are 96 nm wide and 16.7 um long. A single via array at the middle of each
   pin left 35 to 40 mV in the pins alone.
-- One VDD and VSS pair of M8 bridges crosses each channel in the middle of
-  every SRAM row, so the M9 straps over the channel join those over the
-  stacks. The rows under a bridge and 1 um on either side are removed (81
-  rows, about 110,000 channel sites). Elsewhere no M8 runs over rows, because
-  the deck's M8.S.8 rule wants 1 um beside any M8 edge over 1 um long.
+- Two VDD and VSS pairs of M8 bridges cross each channel in every SRAM row,
+  on the row's fourth and eleventh M8 pairs, so the M9 straps over the channel
+  join those over the stacks and no point of a channel strap lies more than
+  about 21 um from a bridge. The rows under a bridge and 1 um on either side
+  are removed (162 rows, 220,152 channel sites), and the channels keep 50% to
+  72% of their sites free. Elsewhere no M8 runs over rows, because the deck's
+  M8.S.8 rule wants 1 um beside any M8 edge over 1 um long.
 - Via stacks from M9 to the M2 rails stand on chosen M9 pairs only, with
   their M4 and M6 pads on the routing tracks. In the band there are two pairs
-  over each pair of stacks and one over each edge stack, and none over the
-  channel mouths. In each channel the pair nearest its middle carries them.
+  over each pair of stacks, one over each edge stack and one under each pad
+  column, and none over the channel mouths. Each channel has two pairs, at a
+  quarter and three quarters of its width. Global placement sees the stack
+  columns at a quarter of the density, because a column leaves its gcells
+  about half their vertical tracks.
 
 Drop budget
 ~~~~~~~~~~~
