@@ -6,6 +6,8 @@ TOP := almandine_iotlb
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
+# --record or --release for a recorded run
+SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 6
 
 # The last netlist of the layout flow is the one proved against the RTL.
@@ -68,7 +70,7 @@ signoff-early: $(PNR_PLACED_DEF)
 # are written last. The target fails if any step did.
 signoff: gds
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) signoff-b0 || status=1; \
 	  $(MAKE) handoff check-lef-pins || status=1; \
@@ -143,7 +145,7 @@ b0-checks-bad: b0-limits-bad
 
 signoff-b0: b0
 	@status=0; \
-	  signoff run signoff/$(TOP)_b0.toml -D b0=$(B0_DIR) -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$(TOP)_b0.toml -D b0=$(B0_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) b0-checks equiv-b0 || status=1; \
 	  exit $$status
 

@@ -3,97 +3,220 @@ Almandine-IOTLB Integration Notes
 =================================
 
 Almandine-IOTLB is one flat block, ``almandine_iotlb``, of which the
-processor carries eight, one per root-complex group. These notes give what
-the chip sees of it and what the chip must provide. Port widths and
-behaviour are in the Interface Specification.
+processor carries eight, one per root-complex group. It is built in ASAP7
+on a die of 211.464 um by 317.25 um, with its long edges west and east. The
+24 ``fakeram_256x128`` SRAMs stand in four bank columns, and a band of logic
+crosses the middle of the die from west to east. The core runs on ``clk``
+at 1.2 GHz and the register ring on ``ring_clk``.
+
+These notes give what the chip sees of the block and what the chip must
+provide. Port widths and behaviour are in the Interface Specification.
 
 
 Pins by Edge
 ============
 
+The block has 824 signal pins, and its VDD and VSS pins on M9 (section
+Power Grid). Each edge takes its interfaces in the order of the table, west
+and east from south to north, north and south from west to east. Along an
+edge with two layers the pins take the layers in turn.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 12 28
+   :widths: 9 41 8 16 26
 
    * - edge
-     - interfaces
+     - interfaces, in order
      - pins
      - layers
+     - span
    * - west
-     - ``lk0_``, ``lk1_``, ``clk``, ``rst_n``
+     - ``lk0_rsp_``, ``lk0_req_``, ``clk``, ``rst_n``, ``lk1_req_``,
+       ``lk1_rsp_``
      - 400
-     - M4 and M6
+     - 200 on M4, 200 on M6
+     - along the band, 88.2 to 144.9 um from the south edge
    * - north
-     - ``wf_``
+     - ``wf_valid``, ``wf_ready``, ``wf_target``, ``wf_iova``, ``wf_did``,
+       ``wf_pasid``, ``wf_data``, ``wf_epoch``
      - 181
-     - M5 and M7
+     - 181 on M7
+     - over the channels of banks 1 and 2, 72.7 to 87.0 um and 124.5 to
+       138.8 um from the west edge
    * - east
-     - ``cmd_``, ``cpl_``
+     - ``cpl_``, ``cmd_``
      - 164
-     - M4 and M6
+     - 82 on M4, 82 on M6
+     - along the band, as on the west edge
    * - south
-     - ``ring_in_``, ``ring_out_``, ``ring_clk``, ``ring_rst_n``, ``scan_``
+     - ``ring_in_``, ``ring_clk``, ``ring_rst_n``, ``ring_out_``,
+       ``scan_en``, ``scan_in``, ``scan_out``
      - 79
-     - M5 and M7
+     - 79 on M7
+     - over the channels of banks 1 and 2, as on the north edge
 
-The pin order is committed with the layout scripts. The block's signals and
-power use every layer up to M9 (Design Specification, section Floorplan).
+The pin order is committed with the layout scripts, and the LEF abstract is
+checked against it whenever the views are written. The abstract gives each
+pin's exact place. The block's signals and power use every layer up to M9
+(Design Specification, section Floorplan), and the abstract blocks each
+layer in use.
 
 
 Clocks
 ======
 
-The chip provides ``clk`` and ``ring_clk`` at the periods given in Design
-Specification, section Clocking. The two are asynchronous to each other, and
-the block synchronizes everything that crosses. In the ``scan_shift`` mode
-both clocks come from the tester at the scan period. The ``clk`` pin is on
-the west edge beside the band, and the ``ring_clk`` pin on the south edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - clock
+     - pin
+     - period
+     - drives
+   * - ``clk``
+     - west, beside the band
+     - 833 ps (1.2 GHz)
+     - the core domain, the 24 SRAMs, scan chains 0 to 2
+   * - ``ring_clk``
+     - south
+     - 4 ns
+     - the ring node, the configuration registers, the ring side of the
+       crossing, scan chain 3
+   * - both, in ``scan_shift``
+     -
+     - 10 ns
+     - every chain
+
+``clk`` and ``ring_clk`` are asynchronous to each other. The block
+synchronizes everything that crosses, so the chip needs no phase relation
+between them. In the ``scan_shift`` mode both clocks come from the tester
+at 10 ns. The block's constraints carry 25 ps of setup uncertainty and 5 ps
+of hold uncertainty on both clocks (10 ps in B0), and hold every clock path
+to 90 ps of transition.
+
+Latency at the ports
+--------------------
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin. Sign-off holds every port register
+within 5% of the period of that mean. The chip must therefore clock the
+registers that face the block at the same time, which it does by balancing
+its tree to the block's clock pin with the block's insertion delay as the
+pin's latency. The same holds for ``ring_clk``.
+
+The insertion delay is not given in these notes. It is to be taken from the
+clock-tree arcs of the SS and FF timing views of the layout in use (section
+Hand-off Views), and it is also contained in their clock-to-output arcs.
+
+The block was timed with every input, the clocks included, driven by
+``BUFx2_ASAP7_75t_R``. The timing views were written without that driver,
+so the chip counts its own clock driver once, against the pin capacitance
+in the views.
+
+
+Port Budgets
+============
+
+A budget is the share of its clock period that the chip's side of a port
+may use. For an input it is the latest arrival at the pin after the clock
+edge. For an output it is the time that the chip's path from the pin to its
+register may take, setup included. Inputs and outputs of an interface have
+the same share. The minimum delay is 0 on both sides, so an input may
+change at the clock edge but not before it, and the chip must capture an
+output with no hold requirement beyond the edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 12 9 18 18
+
+   * - interface
+     - edge
+     - clock
+     - share
+     - function
+     - scan shift
+   * - ``lk0_``, ``lk1_``
+     - west
+     - ``clk``
+     - 40%
+     - 333.2 ps
+     - 4 ns
+   * - ``wf_``
+     - north
+     - ``clk``
+     - 35%
+     - 291.6 ps
+     - 3.5 ns
+   * - ``cmd_``, ``cpl_``
+     - east
+     - ``clk``
+     - 50%
+     - 416.5 ps
+     - 5 ns
+   * - ``ring_in_``, ``ring_out_``
+     - south
+     - ``ring_clk``
+     - 45%
+     - 1.8 ns
+     - 4.5 ns
+   * - ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - south
+     - ``clk``
+     - 50%
+     - 416.5 ps
+     - 5 ns
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - south
+     - ``ring_clk``
+     - 50%
+     - 2 ns
+     - 5 ns
+
+In ``scan_shift`` every port keeps its share of the 10 ns clocks.
+``scan_en`` is held at 0 in function, so its budget applies in shift only.
+
+The block was timed with every input driven by ``BUFx2_ASAP7_75t_R`` and
+every output loaded with 4 fF. Every port but the two clocks meets a buffer
+of its own at the pin. In the chip's timing the Liberty views stand in for
+these budgets, which are what the block was closed against.
 
 
 Resets
 ======
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted
-asynchronously. Each is synchronized inside the block. They may be asserted
-and released in any order and may overlap. Each must stay low for at least
-the minimum length in Design Specification, section Resets, with both clocks
-running. After ``rst_n`` the block clears its caches before any core port is
-ready, and the chip waits for the readys rather than counting cycles.
-
-
-Budgets
-=======
-
-Port budgets are the share of the period that the chip's side uses, counted
-from the mean clock arrival at the block.
-
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 15 10 20 25 30
 
-   * - interface
-     - edge
-     - budget
-     - period
-   * - ``lk0_``, ``lk1_``
+   * - reset
+     - pin
+     - domain
+     - minimum low
+     - after release
+   * - ``rst_n``
      - west
-     - 40%
-     - ``clk``
-   * - ``wf_``
-     - north
-     - 35%
-     - ``clk``
-   * - ``cmd_``, ``cpl_``
-     - east
-     - 50%
-     - ``clk``
-   * - ``ring_in_``, ``ring_out_``
+     - core, ``clk``
+     - 16 ns, with both clocks running
+     - the core readys rise together at most 260 ``clk`` cycles after
+       ``rst_n`` rises
+   * - ``ring_rst_n``
      - south
-     - 45%
-     - ``ring_clk``
+     - ring, ``ring_clk``
+     - 16 ns, with both clocks running
+     - ``ring_in_ready`` rises within three ``ring_clk`` cycles
 
-Every input is driven by ``BUFx2_ASAP7_75t_R``, and every output drives
-4 fF. The scan ports are not budgeted.
+Both resets are active low and may be asserted asynchronously. Each is
+released through a two-flop synchronizer on its own clock, so the chip
+needs no timing between a reset and the clocks. They may be asserted and
+released in any order and may overlap, and each keeps its own minimum
+length. The minimum lengths and the time to ready are derived in Design
+Specification, section Resets.
+
+The readys and valids fall with the reset input itself, without waiting for
+a clock edge. The other port values in reset are given in Interface
+Specification, section Resets at the Ports. After ``rst_n`` the block
+clears its caches before any core port is ready, and the chip waits for the
+readys rather than counting cycles.
 
 
 Requirements on the Chip
@@ -122,12 +245,227 @@ Requirements on the Chip
   held high.
 
 
-Power
-=====
+Power Grid
+==========
 
-The block's grid ends in M9 straps, vertical, over every bank channel and
-in the band. The chip feeds each rail at 16 um pads on a 50 um bump grid
-placed on those straps. The block's static IR-drop limit of 2.5% per rail
-is its own share, measured from the straps under the pads, and the chip's
-drop above it adds to it. The block's power is to be measured from the
-workload run.
+The block's supply ends in vertical M9 straps over the whole die. They are
+2 um wide with 1 um gaps, VDD and VSS alternating, so each net has a strap
+every 6 um. The westmost strap is VDD, centred 3.16 um from the west edge,
+and every strap runs the full height of the die. The straps are the VDD and
+VSS pins of the abstract. Everything below M9 is the block's own (Design
+Specification, section Power grid).
+
+Bumps
+-----
+
+The block's drop is analysed with the following bump model, and the chip
+places its pads the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - model
+   * - pad
+     - 16 um square
+   * - columns
+     - 50 um apart, the first on the westmost strap (3.16, 53.16, 103.16,
+       153.16 and 203.16 um from the west edge)
+   * - along a column
+     - VDD and VSS alternate every 25 um, VDD first at 25 um from the south
+       edge (VDD at 25 to 275 um, VSS at 50 to 300 um)
+   * - pads
+     - 30 for each rail
+   * - contact
+     - every pad covers two or three straps of its own net, and sign-off
+       feeds the rail at those straps under the pad
+
+If the chip's bumps stand anywhere else, the block's drop must be analysed
+again with the chip's pads.
+
+Drop and power
+--------------
+
+The block's static IR-drop limit is 2.5% per rail, 17.5 mV of the 0.7 V
+supply. Sign-off takes it at the typical corner on the workload power of
+the final netlist, with 4 mW added to each SRAM. The limit is the block's
+own share, measured from the straps under the pads, and the chip's drop
+from its supply to the pads adds to it.
+
+The grid was rebuilt after sign-off run 04 read 88.1% on VDD and 92.1% on
+VSS with the bumps on only a third of the straps. No sign-off run has
+judged the new grid yet, so the block's drop is to come from sign-off's
+drop check on the next layout. The first figures of the flow's own
+analysis, with the SRAM power alone, are in Design Specification, section
+Power grid.
+
+Sign-off run 04 read 192.6 mW at TT on the workload, about 275 mA per rail,
+of which 177.1 mW are the 24 SRAMs with the added 4 mW each. The figure is
+an estimate, because the SRAM's power comes from its typical-only view.
+
+
+Scan
+====
+
+With ``scan_en`` high, every flop shifts except the four of the two reset
+synchronizers, no SRAM is written or read, and every clock gate is open.
+Both clocks run at 10 ns from the tester, both resets are held high, and
+the outputs carry shift data (Interface Specification, section Scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - chain
+     - input
+     - output
+     - clock
+     - flops
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 3,742
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 3,742
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 3,743
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``ring_clk``
+     - 168
+
+The flop counts are those of layout run 19. The chains are stitched by
+location after global placement, so their order belongs to each layout and
+is read from its routed netlist. The core chains are balanced, and no chain
+ends on the first stage of a synchronizer. ``scan_out`` is 0 in the RTL and
+is driven by the chains only in the routed netlist.
+
+``scan_en`` is a static input with its own buffer tree. The budgets of the
+scan pins are in section Port Budgets. The timing views are of function
+mode only, so shift timing is given by the ``scan_shift`` SDC view with the
+routed netlist and the SPEF.
+
+
+Hand-off Views
+==============
+
+``make handoff`` writes the A0 views of the routed layout in ``build/pnr``
+into the layout's ``handoff`` folder. ``make handoff-b0`` writes the B0
+views of the ECO's layout in ``build/b0`` with the B0 constraints. Another
+routed folder is taken with ``make handoff LAYOUT=DIR STEPPING=B0`` (or
+``A0``). The targets take the layout as it stands and rebuild none of it.
+Each set comes with a README that records the layout and stepping it was
+written from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - view
+     - file
+     - contents
+   * - GDS
+     - ``almandine_iotlb.gds``
+     - the layout, with the SRAMs as empty cells that the chip fills with
+       the macro's own layout
+   * - LEF abstract
+     - ``almandine_iotlb.lef``
+     - signal pins, VDD and VSS on M9, every layer in use blocked
+   * - Liberty SS
+     - ``almandine_iotlb_ss.lib``
+     - SS, 0.63 V, 100 C, function mode
+   * - Liberty TT
+     - ``almandine_iotlb_tt.lib``
+     - TT, 0.70 V, 25 C, function mode
+   * - Liberty FF
+     - ``almandine_iotlb_ff.lib``
+     - FF, 0.77 V, 0 C, function mode
+   * - routed Verilog
+     - ``almandine_iotlb.v``
+     - the routed netlist, without supply connections
+   * - SPEF
+     - ``almandine_iotlb.spef``
+     - the extracted wires, one file for every corner
+   * - SDC, function
+     - ``almandine_iotlb_func.sdc``
+     - the function mode's constraints
+   * - SDC, scan shift
+     - ``almandine_iotlb_scan_shift.sdc``
+     - the shift mode's constraints
+
+Each timing view is written by the router in a session of its own, with
+only that corner's libraries, the extracted wires and the function mode's
+constraints with clocks propagated. Those constraints are a copy without
+``set_driving_cell``, so that the clock port's driver is not counted into
+every arc. The SDC views keep the drivers. They are the mode constraints as
+the router read them behind the clock tree, with the port budgets referred
+to the register nearest the mean clock arrival at SS and FF.
+
+Estimates in the views
+----------------------
+
+- The SRAM has a typical-only timing model. Every corner uses it with a
+  derate of 10% each way, so the arcs through the SRAMs are estimates at
+  every corner.
+- The clock-to-output arcs are written without the SDC's 5% derates on
+  cells and nets, while the setup, hold and clock-tree arcs include them.
+  The output arcs are therefore about 5% optimistic, late and early, and
+  the chip adds the derate to them.
+- One SPEF serves SS, TT and FF, because the platform's extraction rules
+  hold one process model. Sign-off also extracts with a single set.
+- ``scan_en`` has no arcs, because the function mode holds it low. The
+  inputs that drive only their port buffer, which are the unused bits of
+  ``lkN_req_iova``, ``wf_iova`` and ``cmd_data``, have none either.
+- The views have not been compared with sign-off's timing of the block.
+
+
+B0 Stepping
+===========
+
+B0 changes two constraints. Its mode constraints set the stepping to B0 and
+then read A0's, so every other constraint is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - A0
+     - B0
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - maximum transition
+     - 120 ps
+     - 90 ps
+   * - clock-path transition
+     - 90 ps
+     - 90 ps
+   * - cells the ECO may touch
+     -
+     - at most 3% of A0's
+   * - views
+     - ``make handoff``
+     - ``make handoff-b0``
+
+The B0 ECO starts from the routed A0 layout. It may resize clock buffers
+but touch no other cell of the clock tree, and it adds or resizes cells
+elsewhere where a limit or a slack misses. Sign-off keeps the logic, the
+ports, the pins, the pin order, the outline and the clock tree as they are
+in A0, so the abstract and the pin plan carry over, and the chip takes the
+B0 GDS, netlist, SPEF, Liberty and SDC views in place of A0's. The first
+ECO, on layout run 19, touched 96 cells (0.11%) and added no hold buffer
+(record of the B0 ECO on layout run 19, section Figures).
+
+Only part of B0's sign-off has run so far. The A0 layout will be rebuilt
+on the new power grid and B0 made again from it, so the views of layout
+run 19 do not show the final grid in either stepping.
