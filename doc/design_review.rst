@@ -3,8 +3,9 @@ Almandine-IOTLB Design Review
 =============================
 
 Rows 1 to 11 come from the first review of the plan, rows 12 to 15 from a
-second review, and rows 16 to 21 from the design decisions and the writing
-of the Design and Interface Specifications. In the last column, every test or run
+second review, rows 16 to 21 from the design decisions and the writing
+of the Design and Interface Specifications, and rows 22 to 26 from the review
+of the power-grid revision after sign-off run 04. In the last column, every test or run
 column has passed unless the row says "open", in which case the reason
 follows.
 
@@ -100,11 +101,13 @@ follows.
        covers rails of both nets, and channels without an M9 strap have no
        feed.
      - high
-     - M8 only over the macro stacks. M9 vertical over every channel and at
-       most 25 um apart in the band, with via stacks to M2.
+     - M8 only over the macro stacks and as bridges across the channels,
+       with no rows under a bridge. M9 over the whole die, with via stacks to
+       M2 on chosen pairs.
      - check_power_grid passes on both rails in the flow and in make
-       power-grid. Open: the IR drop is 88% to 92% per rail in sign-off,
-       because the bumps feed only 4 of each rail's 12 M9 straps
+       power-grid. Sign-off read 88% to 92% per rail on this grid, because
+       the bumps fed only 4 of each rail's 12 M9 straps. The grid was rebuilt
+       (rows 22 to 26)
    * - 11
      - Fill wires cross the TLB stacks on unrepeated M5 (168 um) and reach
        84 to 103 ps of slew. No buffer fits over a macro.
@@ -197,3 +200,50 @@ follows.
        against the same slots, and a slot activated since then reads the set
        again.
      - +test=fills, Murphi pipeline model (make model)
+   * - 22
+     - M9 sized only to reach every pad misses 2.5% at an ordinary cell, if
+       each rail carries about 412 mA.
+     - high
+     - Wrong in its figure. Sign-off's workload power already holds the
+       4 mW per macro (192.6 mW in run 04, 177.1 mW of it in the SRAMs), so
+       each rail carries about 275 mA, 22 mA of it into the cells. The dense
+       M9 of the fix is built all the same.
+     - drop budget (Design Specification, section Power grid); sign-off's
+       ir check read 2.22% and 2.23% on layout run 22
+   * - 23
+     - The east walk-cache column at the core edge cannot be fed from the
+       M9 over it.
+     - high
+     - The pad column at 203.16 um covers that column's whole width. The
+       via arrays into each pin's middle left 35 to 40 mV in the SRAMs' own
+       M4 pins, which sign-off models as resistive, so two M7 risers of each
+       net in every SRAM join every pin.
+     - the flow's drop analysis with SRAM power only: 5.0 mV (VDD) and
+       7.4 mV (VSS) on the east column, 8.7 mV at worst on any; sign-off on
+       layout run 22: 5.0 mV at the worst SRAM
+   * - 24
+     - A narrow M8 strap on a rail breaks the deck's M8.S.8.
+     - high
+     - No M8 over rows. Bridges cross the channels in pairs, and the rows
+       under them and 1 um either side are removed (220,152 channel
+       sites). The rail stacks keep their M8 pads under 0.4 um.
+     - sign-off drc in the next whole run
+   * - 25
+     - A uniform M9 pitch does not fit the bank pitch, and rails overhang.
+     - medium
+     - The dense M9 puts three straps of each net over every channel.
+       Stacks stand on two pairs in each channel and on chosen pairs in the
+       band. With one pair in the middle of each channel, the flow's
+       analysis found its worst node at a channel's edge (layout runs 21 and
+       23).
+     - the flow's drop analysis at every layout (runs/, grid record)
+   * - 26
+     - Rail stack columns cut M4 and M6 capacity where routing already
+       overflows.
+     - high
+     - Stacks only on chosen pairs, with their M4 and M6 pads on the
+       tracks and none over the channel mouths, and global placement screens
+       under the columns. Open: 20 tracks of overflow remain at the top
+       mouths of the channels, against 233 before.
+     - global-route overflow in the grid record: 233 (run 19), 100 (run
+       25), 20 (run 26)
