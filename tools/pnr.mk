@@ -7,6 +7,7 @@ include flow/config.mk
 
 PNR_DIR ?= build/pnr
 PNR_PICTURE ?= runs/almandine_iotlb_placement.png
+PNR_GRID_PICTURE ?= runs/almandine_iotlb_grid.png
 PNR_LOGS := $(PNR_DIR)/logs
 PNR_STAMPS := $(PNR_DIR)/stamps
 
@@ -45,9 +46,9 @@ endef
 PNR_PLACED_DEF := $(PNR_DIR)/5_place.def
 
 .PHONY: place gds pnr pnr-floorplan pnr-pins pnr-pdn pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-gds \
-  pnr-picture pnr-pin-order pnr-clean PNR_FORCE
+  pnr-picture pnr-grid-picture pnr-pin-order pnr-clean PNR_FORCE
 
-pnr: pnr-gds pnr-picture
+pnr: pnr-gds pnr-picture pnr-grid-picture
 place: pnr-place
 gds: pnr-gds
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -60,6 +61,7 @@ pnr-route: $(PNR_DIR)/8_route.odb
 pnr-final: $(PNR_DIR)/9_final.odb
 pnr-gds: $(PNR_DIR)/9_final.gds
 pnr-picture: $(PNR_PICTURE)
+pnr-grid-picture: $(PNR_GRID_PICTURE)
 
 # STAGES
 $(PNR_STAMPS)/floorplan: PNR_FORCE
@@ -129,6 +131,15 @@ $(PNR_PICTURE): $(PNR_STAMPS)/picture
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/5_place.def PICTURE_PNG=$@ PICTURE_LAYERS="" \
 	  PICTURE_RESOLUTION=0.25 $(PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/picture.log; exit 1; }
+
+# The final layout with its M8 and M9 grid
+$(PNR_STAMPS)/grid_picture: PNR_FORCE $(PNR_DIR)/9_final.odb
+	$(call pnr_stamp,$(PNR_DIR)/9_final.def flow/picture.tcl)
+$(PNR_GRID_PICTURE): $(PNR_STAMPS)/grid_picture
+	@echo "pnr: grid picture"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/9_final.def PICTURE_PNG=$@ PICTURE_LAYERS="M8 M9" \
+	  PICTURE_RESOLUTION=0.4 $(PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_LOGS)/grid_picture.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/grid_picture.log; exit 1; }
 
 # PIN ORDER
 # The committed pin order is written again from the netlist's ports on request only.
