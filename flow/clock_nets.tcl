@@ -54,9 +54,10 @@ proc clock_arrival {pin scene} {
 }
 
 # The tree builder leaves a few wide nets over the slew aim, and no repair touches clock
-# nets. A driver too weak for its wire, such as an ICGx1 far from its tree, gets a
-# strong buffer beside it; otherwise the loads over the aim get a buffer at their centre.
-proc split_slow_clock_nets {} {
+# nets. Slow nets whose loads spread over more than one 40 um tile get a buffer for each
+# tile, of the tree's middle size, so that the driver sees a small load. Otherwise a driver too weak for its wire, such as an ICGx1 far from
+# its tree, gets a strong buffer beside it, or the loads over the aim get one at their centre.
+proc split_slow_clock_nets {{tile 40.0}} {
   set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
   set splits 0
@@ -66,9 +67,55 @@ proc split_slow_clock_nets {} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
     }
+    # A clock port drives its root buffer through the chip's buffer, so a root buffer
+    # placed far from the port gets a strong buffer at the port.
+    if {$driver eq "" && [llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+      set port [get_ports [[lindex [$net getBTerms] 0] getName]]
+      if {![llength [get_property $port clocks]]} continue
+      set slow 0
+      foreach iterm $loads {
+        if {[get_property [pin_of [$iterm getInst] [[$iterm getMTerm] getName]] slew_max] > $::env(CLOCK_SLEW_LIMIT)} { set slow 1 }
+      }
+      if {!$slow} continue
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set core [ord::get_db_core]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+      insert_buffer -net [get_nets -of_objects $port] -buffer_cell $::env(CTS_ROOT_BUF) \
+        -buffer_name clock_split -net_name clock_split -location [list [expr {$x / $micron}] [expr {$y / $micron}]]
+      incr splits
+      continue
+    }
     if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
     set driver_pin [pin_of [$driver getInst] [[$driver getMTerm] getName]]
     if {![llength [get_property $driver_pin clocks]]} continue
+    # Loads spread over more than a tile get a buffer for each tile they stand in.
+    set tiles [dict create]
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      dict lappend tiles [list [expr {int($load_x / $micron / $tile)}] [expr {int($load_y / $micron / $tile)}]] $iterm
+    }
+    set slow [expr {[get_property $driver_pin slew_max] > $::env(CLOCK_SLEW_LIMIT)}]
+    foreach iterm $loads {
+      if {[get_property [pin_of [$iterm getInst] [[$iterm getMTerm] getName]] slew_max] > $::env(CLOCK_SLEW_LIMIT)} { set slow 1 }
+    }
+    if {$slow && [dict size $tiles] > 1} {
+      dict for {key group} $tiles {
+        set pins {}
+        set x 0
+        set y 0
+        foreach iterm $group {
+          lappend pins [pin_of [$iterm getInst] [[$iterm getMTerm] getName]]
+          lassign [[$iterm getInst] getLocation] load_x load_y
+          incr x $load_x
+          incr y $load_y
+        }
+        insert_buffer -load_pins $pins -buffer_cell [lindex $::env(CTS_BUF_LIST) 1] -buffer_name clock_split -net_name clock_split \
+          -location [list [expr {$x / [llength $group] / $micron}] [expr {$y / [llength $group] / $micron}]]
+      }
+      incr splits
+      continue
+    }
     if {[get_property $driver_pin slew_max] > $::env(CLOCK_SLEW_LIMIT)} {
       lassign [[$driver getInst] getLocation] x y
       insert_buffer -net [get_nets -of_objects $driver_pin] -buffer_cell $::env(CTS_ROOT_BUF) \

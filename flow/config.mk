@@ -18,13 +18,14 @@ export PLACE_SEED ?= 1
 
 # CLOCK TREE
 # The SDC limits clock slew to 90 ps; the tree and its repairs aim at 80 to leave room
-# for the routed wires, and tree cells stand at most 100 um apart.
+# for the routed wires, and tree cells stand at most 60 um apart. At 100 um one node of
+# the tree reached 33 leaf buffers over 100 by 110 um and 103 ps (layout run 27).
 export CLOCK_SLEW_LIMIT ?= 80
 export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF ?= BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40
-export CTS_BUF_DISTANCE ?= 100
+export CTS_BUF_DISTANCE ?= 60
 
 # Port budgets count from the mean clock arrival, and sign-off holds port registers
 # within 5% of the period of it (41.7 ps); the tree aims at 30 ps.

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/sram_clock.tcl
+source $::env(FLOW_DIR)/clock_nets.tcl
 load_stage $results/7_grt.odb 1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -10,11 +11,13 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(M
   -verbose 1 {*}$::env(DETAILED_ROUTE_ARGS)
 
 # REPAIR ON EXTRACTED WIRES
-# An SRAM whose advance the routed clock wires have cut below the limit moves up the tree,
-# hold and then setup are repaired on the extracted wires, and what changed is routed again.
+# Clock nets that the routed wires took over the slew aim are split, an SRAM whose
+# advance the routed clock wires have cut below the limit moves up the tree, hold and
+# then setup are repaired on the extracted wires, and what changed is routed again.
 extract_for_timing $results/8_route_first.spef
 reread_sdc
 global_route -start_incremental
+split_slow_clock_nets
 set changed [raise_sram_leaves extracted]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
