@@ -121,3 +121,15 @@ Not checked
   clock tree takes a resized buffer is unseen.
 - The A0 layout will change with the new power grid, and B0 must then be made
   again from it.
+
+ECO on layout run 26
+--------------------
+
+``make b0 B0_START=build/pnr_r26`` ran the same ECO on the first layout with
+the rebuilt grid (the flow's own figures, ``eco_figures.rpt``). Limit misses
+under the B0 constraints went from 305 to 38, with setup at SS +9.6 ps and
+hold at FF +8.8 ps in both modes, no cell moved or removed, 231 nets touched,
+and no router or antenna violation. 34 of the 38 are clock pins of a tree node
+that reached 33 leaf buffers over 100 by 110 um, which the ECO may not mend.
+Layout run 30 builds the tree with cells at most 60 um apart and measures
+76.6 ps of clock-path slew at SS; the ECO has not been run on it yet.

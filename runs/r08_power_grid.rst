@@ -1,4 +1,4 @@
-Power grid rework (layout runs 21 to 26)
+Power grid rework (layout runs 21 to 30)
 ========================================
 
 Sign-off run 04 read a static drop of 88.1% on VDD and 92.1% on VSS on layout
@@ -81,3 +81,35 @@ of a 26.5 um rail span between two band columns. The worst SRAM there read
 - Run 25 puts two bridge pairs in each SRAM row, so no point of a channel
   strap lies more than about 21 um from one. It lost 110,076 more channel
   sites and the channels keep 50.4% to 72.4% free.
+
+Clock slew after the rework
+---------------------------
+
+Runs 21 to 26 left clock pins over the SDC's 90 ps: the root buffer stood
+43 um from the ``clk`` port (95.7 ps at its input in run 26), and one node of
+the tree (``clknet_6_12__f_clk``) reached 33 leaf buffers over 100 by 110 um
+(103 ps in run 27, after the root was mended).
+
+=====  ==================================================  ==========  ======  ========
+run    change                                              worst pin   WNS     overflow
+=====  ==================================================  ==========  ======  ========
+26     (as above)                                          101.8 ps    +9.6    20
+27     buffer at the clock port, slow nets split again     103.7 ps    +6.9    18
+       on the extracted wires
+28     loads split by 40 um tiles, with the root buffer    117.3 ps    -8.2    12
+       cell at each tile
+29     tiles with the tree's middle buffer                 91.6 ps     +3.2    14
+30     tiles with the middle buffer, tree cells at most    under 80    +10.5   30
+       60 um apart (was 100)
+=====  ==================================================  ==========  ======  ========
+
+Run 30 is the current layout: the own measurements read 76.6 ps of
+clock-path slew at SS, 31.6 ps of SRAM advance at FF, 6.59% hold-buffer area,
+2.53% SLVT and 2,582 signal nets over the SRAMs at 83.1 ps at worst. Its
+channels keep 50% to 72% of their sites free. Runs 27 to 30 started from run
+26's placement (run 30 from its tree stage).
+
+Not run on the rebuilt grid: sign-off's drc, lvs and the rest of a whole
+sign-off run. A drc check started on run 25 had judged 11 of 141 windows
+when it was stopped; those showed only the classes that sign-off run 04
+accepted on the first grid.

@@ -16,7 +16,18 @@ Run   Commit   Stage         WNS     TNS      Hold    Overflow  DRC  Area    Rec
 03    d461401  detail route  -13.8   -28.7    +14.8   143       0    45,524  r02_first_layout.rst
 09    f4a59b7  detail route  +42.7   0        +13.1   243       0    n/a     r04_clock_and_ports.rst
 19    eaa88ed  detail route  +10.0   0        +15.6   233       0    n/a     r04_clock_and_ports.rst
+21    1895ede  detail route  +9.3    0        +12.7   107       0    n/a     r08_power_grid.rst
+22    1895ede  detail route  +10.3   0        +13.1   440       0    n/a     r08_power_grid.rst
+25    a2d7050  detail route  +9.0    0        +12.2   38        0    n/a     r08_power_grid.rst
+26    a2d7050  detail route  +9.6    0        +13.8   20        0    n/a     r08_power_grid.rst
+30    d238ed0  detail route  +10.5   0        +14.5   30        0    n/a     r08_power_grid.rst
 ====  =======  ============  ======  =======  ======  ========  ===  ======  =====================================
+
+Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
+drop per rail is in their record: sign-off read 2.22% (VDD) and 2.23% (VSS) on
+run 22, and the flow's own analysis read 25.9 and 27.1 mV on run 30. The
+commit given is the first that holds the run's flow; runs 21 to 24 and 27 to
+30 were built from working copies between commits, as the record says.
 
 Run 02's routed slack is in parentheses because the flow timed it without the
 extracted wires (the parasitics were not read back); sign-off's own figures for
