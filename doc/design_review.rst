@@ -92,10 +92,12 @@ follows.
      - A0 is built to B0's limits where B0 cannot change it. Clock slew at
        most 90 ps at SS, SRAM advance at least 30 ps at FF, high-fanout
        register classes to 90 ps, 20% free sites in the channels.
-     - own measurements of the routed layout (make measure): clock-path
-       slew at most 85 ps at SS, SRAM advance at least 34.8 ps at FF, 16
-       pins on 6 nets between 90 and 120 ps, no hold endpoint under 10 ps.
-       Open: the B0 instance count comes with B0
+     - own measurements of the routed layout (make measure): on layout
+       run 31 (release 1.0) clock-path slew at most 76.6 ps at SS, SRAM
+       advance at least 31.6 ps at FF, 16 pins on 8 nets between 90 and
+       120 ps, no hold endpoint under 10 ps; the B0 ECO touched 104
+       instances (0.11%, 44 added, 60 resized) and resized no clock buffer
+       (run record Release 1.0)
    * - 10
      - With power on M8 and M9 only, an M8 strap parallel to the rails
        covers rails of both nets, and channels without an M9 strap have no
@@ -243,7 +245,7 @@ follows.
      - high
      - Stacks only on chosen pairs, with their M4 and M6 pads on the
        tracks and none over the channel mouths, and global placement screens
-       under the columns. Open: 20 tracks of overflow remain at the top
-       mouths of the channels, against 233 before.
+       under the columns. Open: 30 tracks of overflow remain at the top
+       mouths of the channels (layout runs 30 and 31), against 233 before.
      - global-route overflow in the grid record: 233 (run 19), 100 (run
-       25), 20 (run 26)
+       25), 20 (run 26), 30 (runs 30 and 31)

@@ -294,13 +294,12 @@ own share, measured from the straps under the pads, and the chip's drop
 from its supply to the pads adds to it.
 
 The grid was rebuilt after sign-off run 04 read 88.1% on VDD and 92.1% on
-VSS with the bumps on only a third of the straps. No sign-off run has
-judged the new grid yet, so the block's drop is to come from sign-off's
-drop check on the next layout. The first figures of the flow's own
-analysis, with the SRAM power alone, are in Design Specification, section
-Power grid.
+VSS with the bumps on only a third of the straps. On the release layout
+(layout run 31, sign-off run 06) sign-off read 1.36% (9.5 mV) on VDD and
+1.86% (13.0 mV) on VSS, the worst nodes at clock-tree leaf buffers; B0
+(sign-off run 07) read the same.
 
-Sign-off run 04 read 192.6 mW at TT on the workload, about 275 mA per rail,
+Sign-off run 06 read 193.3 mW at TT on the workload, about 276 mA per rail,
 of which 177.1 mW are the 24 SRAMs with the added 4 mW each. The figure is
 an estimate, because the SRAM's power comes from its typical-only view.
 
@@ -343,7 +342,7 @@ the outputs carry shift data (Interface Specification, section Scan).
      - ``ring_clk``
      - 168
 
-The flop counts are those of layout run 19. The chains are stitched by
+The flop counts are those of layout run 31 (release 1.0). The chains are stitched by
 location after global placement, so their order belongs to each layout and
 is read from its routed netlist. The core chains are balanced, and no chain
 ends on the first stage of a synchronizer. ``scan_out`` is 0 in the RTL and
@@ -462,10 +461,9 @@ but touch no other cell of the clock tree, and it adds or resizes cells
 elsewhere where a limit or a slack misses. Sign-off keeps the logic, the
 ports, the pins, the pin order, the outline and the clock tree as they are
 in A0, so the abstract and the pin plan carry over, and the chip takes the
-B0 GDS, netlist, SPEF, Liberty and SDC views in place of A0's. The first
-ECO, on layout run 19, touched 96 cells (0.11%) and added no hold buffer
-(record of the B0 ECO on layout run 19, section Figures).
-
-Only part of B0's sign-off has run so far. The A0 layout will be rebuilt
-on the new power grid and B0 made again from it, so the views of layout
-run 19 do not show the final grid in either stepping.
+B0 GDS, netlist, SPEF, Liberty and SDC views in place of A0's. On the
+release layout (layout run 31) the ECO touched 104 cells (0.11%: 44 slew
+buffers added, 60 cells resized, none moved) and added no hold buffer, and
+B0's whole sign-off (sign-off run 07) passed with 13.4 ps of setup at SS
+and 10.8 ps of hold at FF under the 10 ps uncertainty (record of release
+1.0).

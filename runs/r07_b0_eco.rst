@@ -1,5 +1,5 @@
-B0 ECO on layout run 19
-=======================
+B0 ECO on the routed A0 layout
+==============================
 
 B0 raises the hold uncertainty to 10 ps and lowers the transition limit to
 90 ps. ``make b0`` takes a copy of the routed A0 layout (``9_final.odb`` with
@@ -133,3 +133,41 @@ and no router or antenna violation. 34 of the 38 are clock pins of a tree node
 that reached 33 leaf buffers over 100 by 110 um, which the ECO may not mend.
 Layout run 30 builds the tree with cells at most 60 um apart and measures
 76.6 ps of clock-path slew at SS; the ECO has not been run on it yet.
+
+ECO on layout run 30
+--------------------
+
+``make b0 b0-measure B0_START=build/pnr_r30 B0_DIR=build/b0_r30`` ran the same
+ECO on layout run 30 (commit d238ed0, the clock tree with cells at most 60 um
+apart), on four threads, in about two minutes. Figures from the ECO's
+``eco_figures.rpt`` and the own checks (``make b0-check b0-check-measures
+b0-check-flow B0_DIR=build/b0_r30``), in ps:
+
+===================  ==========  ========
+Figure               A0, B0 SDC  Round 1
+===================  ==========  ========
+func setup SS        +10.54      +10.60
+func hold FF         +9.48       +9.48
+func hold SS         +30.17      +30.17
+scan_shift setup SS  +4594.58    +4594.56
+scan_shift hold FF   +9.48       +9.48
+limit misses         155         0
+clock pins over      0           0
+router DRC           n/a         0
+===================  ==========  ========
+
+One round sufficed: 44 slew buffers added and 60 cells resized, none moved or
+removed, 171 nets routed again, 104 cells touched (0.11% of A0's 93,668), no
+hold buffer added (hold at FF stays +9.48 ps under the 10 ps uncertainty),
+hold-buffer area 6.59% as in A0, SLVT share 2.58% (A0 2.53%), no antenna
+violation. Clock-path slew is 76.53 ps at SS and 41.88 ps at FF on ``clk``,
+35.15 and 22.91 ps on ``ring_clk``, so no clock buffer was resized.
+
+Design review finding 9, recounted on layout run 30 (``measure.rpt`` of the
+A0 layout, function mode at SS with ``scan_en`` held): 16 pins on 8 nets
+between 90 and 120 ps (worst 102.8 ps on ``net13197``), none over 120 ps, and
+no hold endpoint under 10 ps at SS or FF. With ``scan_en`` free, as sign-off
+judges the limits, and the ECO's 5% margin on 90 ps, the ECO found 155 pins to
+mend; after it the B0 layout has none between 90 and 120 ps, and five hold
+endpoints at FF under 10 ps of slack (the 10 ps uncertainty included), all
+positive.

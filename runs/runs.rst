@@ -6,22 +6,23 @@ figure at the slow corner (setup) and the worst of the slow and fast corners
 (hold), in ps; overflow is global-route overflow in tracks after repair; area is
 the design area with the SRAMs in um2. Sign-off's figures stand in the records.
 
-====  =======  ============  ======  =======  ======  ========  ===  ======  =====================================
-Run   Commit   Stage         WNS     TNS      Hold    Overflow  DRC  Area    Record
-====  =======  ============  ======  =======  ======  ========  ===  ======  =====================================
-01    7840638  synthesis     -23.5   -158     n/a     n/a       n/a  41,224  r01_trial_synthesis.rst
-02    5352429  placement     -39.0   -550     -10.2   n/a       n/a  44,695  r02_first_layout.rst
-02    5352429  detail route  (+19.9) 0        (-16.2) 106       0    45,312  r02_first_layout.rst
-03    d461401  placement     +32.8   0        -8.6    n/a       n/a  n/a     r02_first_layout.rst
-03    d461401  detail route  -13.8   -28.7    +14.8   143       0    45,524  r02_first_layout.rst
-09    f4a59b7  detail route  +42.7   0        +13.1   243       0    n/a     r04_clock_and_ports.rst
-19    eaa88ed  detail route  +10.0   0        +15.6   233       0    n/a     r04_clock_and_ports.rst
-21    1895ede  detail route  +9.3    0        +12.7   107       0    n/a     r08_power_grid.rst
-22    1895ede  detail route  +10.3   0        +13.1   440       0    n/a     r08_power_grid.rst
-25    a2d7050  detail route  +9.0    0        +12.2   38        0    n/a     r08_power_grid.rst
-26    a2d7050  detail route  +9.6    0        +13.8   20        0    n/a     r08_power_grid.rst
-30    d238ed0  detail route  +10.5   0        +14.5   30        0    n/a     r08_power_grid.rst
-====  =======  ============  ======  =======  ======  ========  ===  ======  =====================================
+====  =======  ============  ======  =======  ======  ========  ===  ======  ==========================
+Run   Commit   Stage         WNS     TNS      Hold    Overflow  DRC  Area    Record (title)
+====  =======  ============  ======  =======  ======  ========  ===  ======  ==========================
+01    7840638  synthesis     -23.5   -158     n/a     n/a       n/a  41,224  Run 01: trial synthesis
+02    5352429  placement     -39.0   -550     -10.2   n/a       n/a  44,695  Run 02: first layout
+02    5352429  detail route  (+19.9) 0        (-16.2) 106       0    45,312  Run 02: first layout
+03    d461401  placement     +32.8   0        -8.6    n/a       n/a  n/a     Run 02: first layout
+03    d461401  detail route  -13.8   -28.7    +14.8   143       0    45,524  Run 02: first layout
+09    f4a59b7  detail route  +42.7   0        +13.1   243       0    n/a     Runs 04 to 11: clock tree
+19    eaa88ed  detail route  +10.0   0        +15.6   233       0    n/a     Runs 04 to 11: clock tree
+21    1895ede  detail route  +9.3    0        +12.7   107       0    n/a     Power grid rework
+22    1895ede  detail route  +10.3   0        +13.1   440       0    n/a     Power grid rework
+25    a2d7050  detail route  +9.0    0        +12.2   38        0    n/a     Power grid rework
+26    a2d7050  detail route  +9.6    0        +13.8   20        0    n/a     Power grid rework
+30    d238ed0  detail route  +10.5   0        +14.5   30        0    n/a     Power grid rework
+31    6446e07  detail route  +10.5   0        +14.5   30        0    n/a     Release 1.0
+====  =======  ============  ======  =======  ======  ========  ===  ======  ==========================
 
 Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
 drop per rail is in their record: sign-off read 2.22% (VDD) and 2.23% (VSS) on
@@ -35,13 +36,17 @@ that layout are in its record. Run 03 reads them back and also holds scan_en at
 0 in the func repair, with a second hold repair under the scan_shift constraints.
 
 Runs 04 to 19 changed the flow only, from the same netlist; the record gives
-each one's figures. ``signoff.csv`` is written by the sign-off command
-(``signoff run signoff/almandine_iotlb.toml --record``) and holds the figures of
-sign-off run 04, whose record is ``r06_signoff_run04.rst``. Sign-off run 05
-(``make signoff`` on a clean checkout of b583d6d) judged the same layout and
-matched them. Sign-off run 03 judged run 09's layout and sign-off run
-04 the layout of commit eaa88ed (run 19). Area is left out where the run
-record does not give it.
+each one's figures. Sign-off run 03 judged run 09's layout and sign-off run 04
+(record: Sign-off run 04) the layout of commit eaa88ed (run 19); sign-off run
+05 (``make signoff`` on a clean checkout of b583d6d) judged the same layout and
+matched them. Area is left out where the run record does not give it.
+
+Run 31 is the layout that ``make signoff`` built on a clean checkout of
+6446e07 for release 1.0; its DEF is the same as run 30's. Sign-off runs 06
+(A0) and 07 (B0) judged it with ``--record``, and ``signoff.csv``, which the
+sign-off command writes, now holds their figures (rows ``almandine_iotlb``
+and ``almandine_iotlb_b0``). The release runs on the same build are sign-off
+runs 08 (A0) and 09 (B0). Their record is Release 1.0.
 
 RTL freeze
 ----------
