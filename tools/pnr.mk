@@ -148,3 +148,21 @@ pnr-pin-order:
 
 pnr-clean:
 	rm -rf $(PNR_DIR)
+
+# GLOBAL-ROUTE OVERFLOW
+# The own checks read the overflow after the repair at global route from this report.
+# laypnr prints its final congestion table (GRT-0096) once after the first global route
+# and once after the incremental route of the repair; the second table's Total is the
+# figure. Any other count of tables is an error, not a zero.
+PNR_OVERFLOW := $(PNR_DIR)/reports/overflow.rpt
+pnr-overflow: $(PNR_OVERFLOW)
+$(PNR_OVERFLOW): $(PNR_DIR)/7_grt.odb
+	@awk '/GRT-0096\] Final congestion report/ {tables++; in_table=1; next} \
+	  in_table && $$1 == "Total" {total[tables]=$$NF; in_table=0} \
+	  END {if (tables != 2 || total[2] !~ /^[0-9]+$$/) exit 1; \
+	       print "global_route_overflow_tracks", total[2]}' $(PNR_LOGS)/grt.log > $@.new \
+	  || { rm -f $@.new; echo "pnr-overflow: $(PNR_LOGS)/grt.log does not hold two final congestion tables with a total"; exit 1; }
+	@mv $@.new $@
+	@echo "pnr-overflow: $$(cat $@) (from $(PNR_LOGS)/grt.log)"
+
+.PHONY: pnr-overflow
