@@ -32,8 +32,11 @@ check-targets: $(PNR_PLACED_DEF)
 	python3 scripts/check_targets.py --floorplan $(PNR_DIR)/1_floorplan.def --def $(PNR_PLACED_DEF) \
 	  --chains $(PNR_DIR)/scan_chains.txt --settings flow/config.mk
 
-check-flow: $(PNR_FINAL_DEF)
-	python3 scripts/check_flow.py --reports $(PNR_DIR)/reports --pending signoff/pending
+# The overflow report is the layout flow's (pnr-overflow in tools/). B0's ECO routes only
+# the nets it touched, incrementally, so b0-check-flow reads no overflow.
+check-flow: $(PNR_FINAL_DEF) $(PNR_OVERFLOW)
+	python3 scripts/check_flow.py --reports $(PNR_DIR)/reports --pending signoff/pending \
+	  --overflow $(PNR_OVERFLOW)
 
 # Each checker must fail on its bad input.
 check-targets-bad:
@@ -46,9 +49,15 @@ check-targets-bad:
 check-flow-bad:
 	@mkdir -p build
 	@if python3 scripts/check_flow.py --reports tests/cases/flow_reports_bad --pending /dev/null \
-	  > build/check_flow_bad.log 2>&1; then \
+	  --overflow tests/cases/flow_reports_bad/overflow.rpt > build/check_flow_bad.log 2>&1; then \
 	  cat build/check_flow_bad.log; echo "check-flow-bad: the bad reports passed"; exit 1; fi
+	@grep -q '^FAIL .*global-route overflow' build/check_flow_bad.log \
+	  || { cat build/check_flow_bad.log; echo "check-flow-bad: the overflow was not failed"; exit 1; }
 	@grep -c '^FAIL' build/check_flow_bad.log | xargs echo "check-flow-bad: caught, failures:"
+	@python3 scripts/check_flow.py --reports tests/cases/flow_reports_bad --pending /dev/null \
+	  --overflow tests/cases/flow_overflow_unread/overflow.rpt > build/check_flow_bad.log 2>&1; status=$$?; \
+	  [ $$status = 2 ] || { cat build/check_flow_bad.log; echo "check-flow-bad: an unreadable overflow report gave status $$status, not 2"; exit 1; }
+	@echo "check-flow-bad: an unreadable overflow report fails as unread"
 
 # Checks of the routed layout that sign-off does not make, each with its bad input
 OWN_CHECKS := check-flow check-flow-bad check-targets check-targets-bad scan-sim scan-sim-bad \

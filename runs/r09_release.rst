@@ -164,3 +164,9 @@ Not checked
 The layout picture in the README (``runs/almandine_iotlb_grid.png``) was
 drawn again from layout run 31's ``9_final.def`` with the command of the
 ``pnr-grid-picture`` rule.
+
+After the release, the layout flow writes its global-route overflow to a
+report of its own (``pnr-overflow``), and ``make check-flow`` reads it.
+Run on the same build (layout run 31), it shows the 30 tracks as open under
+``global_route_overflow``; ``make check-flow-bad`` fails a report of 12
+tracks and an unreadable one.

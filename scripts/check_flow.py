@@ -10,6 +10,7 @@ PENDING_KEYS = {
     "hold": "flow_hold_slack",
     "drc": "flow_router_drc",
     "antenna": "flow_antenna",
+    "overflow": "global_route_overflow",
 }
 
 
@@ -40,10 +41,20 @@ def count_entries(path, pattern):
     return found
 
 
+def read_overflow(path):
+    """Tracks over capacity after the repair at global route, one line of the layout flow."""
+    lines = [line.split() for line in path.read_text().splitlines() if line.strip()]
+    if len(lines) != 1 or len(lines[0]) != 2 or lines[0][0] != "global_route_overflow_tracks" \
+            or not lines[0][1].isdigit():
+        raise ValueError(f"{path} is not one line 'global_route_overflow_tracks N'")
+    return int(lines[0][1])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="the flow's report folder")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--overflow", help="the layout flow's overflow report (global route, after repair)")
     args = parser.parse_args()
     reports = Path(args.reports)
 
@@ -52,6 +63,7 @@ def main():
         setup, hold = read_slack(reports / "final_slack.rpt")
         drc = count_entries(reports / "route_drc.rpt", r"^\s*violation type:")
         antenna = count_entries(reports / "antenna.rpt", r"^\s*(Net|Pin)\b|violation")
+        overflow = read_overflow(Path(args.overflow)) if args.overflow else None
     except (OSError, ValueError) as error:
         print(f"check_flow: cannot read the flow's reports: {error}")
         return 2
@@ -62,6 +74,9 @@ def main():
         "drc": (drc, drc == 0, f"{drc} router DRC violations"),
         "antenna": (antenna, antenna == 0, f"{antenna} antenna violations"),
     }
+    if overflow is not None:
+        figures["overflow"] = (overflow, overflow == 0,
+                               f"{overflow} tracks of global-route overflow after the repair")
     failed = 0
     for name, (_, met, text) in figures.items():
         key = PENDING_KEYS[name]

@@ -83,8 +83,6 @@ commit d238ed0). "Flow" marks the layout flow's or the ECO's own figure,
     power from default activity (about 69 mW against the workload's 14.3 mW);
     sign-off reads 1.36% and 1.86%.
 - Weaknesses, not failing a check:
-  - No own check reads the global-route overflow, so CI does not fail on an
-    unlisted overflow; the figure comes from the flow's report.
   - Mutants 1, 19 and 30 survive (1 and 30 equivalent, 19 equivalent under
     the 16 ns reset minimum; run record Mutant survivors after sign-off run 03).
   - Sign-off's drc deck ran on 141 of the die's 704 windows.
@@ -102,7 +100,7 @@ It runs sign-off's lock, design, bench and coverage checks and its mutant
 check, the four-state reset bench, synthesis, the layout flow at full size
 through detailed routing, early sign-off on the placed design, the
 equivalence proof of the routed netlist, and the own checks: the flow's
-slack and DRC reports, the floorplan and scan targets, the scan shift
+slack, DRC and global-route overflow, the floorplan and scan targets, the scan shift
 simulation, the layout measurements and the power-grid check, each of them
 also on its bad input. A check whose miss is listed in `signoff/pending`
 reports it as open; any other miss fails.
