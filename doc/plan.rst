@@ -865,9 +865,39 @@ The cells' drop adds on top of these at their own rows, and the whole
 layout is judged by the flow's own analysis and sign-off's ir check.
 
 The flow's static analysis reads the same corner, supply, feed points, sheet
-resistances and SRAM power as sign-off. Its cell power comes from the
-analysis's default activity, not from the workload, so its cell share is an
-estimate.
+resistances and SRAM power as sign-off. The cells' activity comes from the
+bench's workload run (``+test=workload +seed=1``) in the simulator with a SAIF
+trace of the design. Every flop of the routed netlist takes the toggle rate
+and duty of the RTL bit that it is named after, every SRAM output those of the
+model's read port, and the ports are read by name. The rest propagates from
+these and the clocks of the constraints. The analysis stops when the trace is
+missing or cannot be read, or when fewer than 95% of the flops find their bit.
+Clock gating is not modelled: the nets behind the 96 clock gates take the
+full clock activity of the constraints, so the clock tree's share is high and
+the worst nodes lie at clock leaf buffers.
+
+On layout run 31 (release 1.0) all 11,399 flops found their bit, and the two
+analyses read (sign-off run 06 for the ir check):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - own analysis
+     - sign-off's ir check
+   * - worst drop on VDD
+     - 11.9 mV (1.70%)
+     - 9.51 mV (1.36%)
+   * - worst drop on VSS
+     - 14.0 mV (2.00%)
+     - 13.0 mV (1.86%)
+   * - total power
+     - 194.0 mW
+     - 193.3 mW
+   * - standard cells
+     - 17.1 mW
+     - about 16 mW
 
 
 Clocking

@@ -1,6 +1,68 @@
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_CORES)
 
+# WORKLOAD ACTIVITY
+# The trace is read and checked before the layout, so that a missing or broken file
+# stops the run at once. Toggle counts and high time are kept for every bit under
+# the design's scope, by its flat name (u_sweep.gen_slot[0].last_set_s[0]).
+set activity $::env(POWER_ACTIVITY)
+set scope [split $::env(POWER_ACTIVITY_SCOPE) /]
+if {![file isfile $activity] || ![file readable $activity]} {
+  error "power_grid: cannot read the activity file $activity"
+}
+set file [open $activity]
+set lines [split [read $file] \n]
+close $file
+
+set units {s 1.0 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15}
+set header [join [lrange $lines 0 20] \n]
+if {![regexp {\(SAIFILE} $header]
+    || ![regexp {\(TIMESCALE\s+(\d+)\s*(\w+)\s*\)} $header -> scale unit] || ![dict exists $units $unit]
+    || ![regexp {\(DURATION\s+(\d+)\s*\)} $header -> duration] || $duration == 0} {
+  error "power_grid: $activity is no SAIF file with a timescale and a duration"
+}
+set duration_s [expr {$duration * $scale * [dict get $units $unit]}]
+
+# The SAIF reader takes a signal named like a keyword of the format (the parameter PORT
+# of the lookup ports) for the keyword and stops, so the copy that it reads leaves such
+# signals out. None of them is a pin of the netlist.
+set keywords {SAIFILE SAIFVERSION DIRECTION DESIGN DATE VENDOR PROGRAM_NAME VERSION DIVIDER
+  TIMESCALE DURATION INSTANCE NET PORT T0 T1 TX TZ TB TC IG}
+file mkdir $::env(POWER_DIR)
+set saif_copy $::env(POWER_DIR)/activity.saif
+set copy [open $saif_copy w]
+set toggles [dict create]
+set stack {}
+foreach line $lines {
+  if {[regexp {^\s*\((\w+)\s+\(T0} $line -> name] && $name in $keywords} continue
+  puts $copy $line
+  set line [string trim $line]
+  if {[regexp {^\(INSTANCE\s+(\S+)} $line -> name]} {
+    lappend stack $name
+  } elseif {[regexp {^\((SAIFILE|NET)$} $line]} {
+    lappend stack ""
+  } elseif {$line eq ")"} {
+    if {![llength $stack]} {
+      error "power_grid: $activity closes more levels than it opens"
+    }
+    set stack [lrange $stack 0 end-1]
+  } elseif {[regexp {^\((\S+) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)\)$} $line -> name high count]} {
+    set path [lsearch -all -inline -not -exact [lrange $stack 1 end] ""]
+    if {[lrange $path 0 [llength $scope]-1] eq $scope} {
+      set key [join [concat [lrange $path [llength $scope] end] [string map {\\[ [ \\] ]} $name]] .]
+      dict set toggles $key [list $count $high]
+    }
+  }
+}
+close $copy
+if {[llength $stack]} {
+  error "power_grid: $activity ends inside [llength $stack] open levels"
+}
+if {![dict size $toggles]} {
+  error "power_grid: $activity has no signal under [join $scope /]"
+}
+puts "power_grid: [dict size $toggles] bits under [join $scope /] in $activity, $duration $scale$unit"
+
 # TYPICAL CORNER
 # Sign-off takes the drop at the typical corner, so this session reads only that one.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -23,6 +85,61 @@ if {[file exists [file rootname $layout].spef]} {
 }
 read_sdc $::env(SDC_FILE)
 
+# CELL ACTIVITY
+# Ports and any net that keeps its RTL name take the trace as it is read. Register
+# outputs of the flat netlist are unnamed, so each flop takes the toggles of the RTL
+# bit its instance is named after (u_arb0.fill_losses[0]$_SDFFE_PP0P_), and each SRAM
+# output those of its model's port. The rest propagates from these and the clocks.
+# The flops drive QN, the complement of the bit, so the duty is turned over.
+tee -variable saif_log [list read_saif -scope [join $scope /] $saif_copy]
+if {![regexp {Annotated (\d+) pin} $saif_log -> saif_pins]} {
+  error "power_grid: the SAIF reader gave no count of annotated pins"
+}
+
+set period_s [expr {[sta::time_ui_sta [get_property [get_clocks clk] period]]}]
+set cycles [expr {$duration_s / $period_s}]
+set registers 0
+set matched 0
+set macro_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[regexp {^(S?DFF|SDF)} $master]} {
+    incr registers
+    regsub {\$_.*$} [string map {\\[ [ \\] ]} $name] "" bit
+    if {![dict exists $toggles $bit]} continue
+    lassign [dict get $toggles $bit] count high
+    set pin [sta::find_pin $name/QN]
+    if {$pin eq "NULL"} continue
+    set_power_activity -pins $pin -activity [expr {$count / $cycles}] -clock clk \
+      -duty [expr {1.0 - $high * $scale * [dict get $units $unit] / $duration_s}]
+    incr matched
+  } elseif {$master eq "fakeram_256x128"} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set bit $name.[[$iterm getMTerm] getName]
+      if {![dict exists $toggles $bit]} continue
+      lassign [dict get $toggles $bit] count high
+      set_power_activity -pins [sta::find_pin $name/[[$iterm getMTerm] getName]] \
+        -activity [expr {$count / $cycles}] -clock clk \
+        -duty [expr {$high * $scale * [dict get $units $unit] / $duration_s}]
+      incr macro_pins
+    }
+  }
+}
+report_activity_annotation
+report_power
+
+set share [expr {$registers ? 100.0 * $matched / $registers : 0.0}]
+# Totals of the whole design come first and those of the macros fifth, four figures each.
+set design_power [sta::design_power [sta::cmd_scene]]
+set cell_w [expr {[lindex $design_power 3] - [lindex $design_power 19]}]
+puts [format "power_grid: %d of %d registers from the trace (%.1f%%), %d SRAM outputs, %d pins read by name, cells %.1f mW" \
+  $matched $registers $share $macro_pins $saif_pins [expr {1000 * $cell_w}]]
+if {$share < $::env(POWER_ACTIVITY_MIN_PCT)} {
+  error "power_grid: the trace sets only $share% of the registers, under $::env(POWER_ACTIVITY_MIN_PCT)%"
+}
+
 # SHEET RESISTANCE
 # The platform gives resistance per um at the minimum width. Per square that is the
 # figure times the width, and M8 and M9, which it leaves out, take M7's. Cuts are in ohms.
@@ -44,6 +161,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set nets {VDD VSS}
 set report [open $out/power.rpt w]
+puts $report [format "activity %s registers %d matched %d pct %.1f saif_pins %d cells_mw %.1f" \
+  [file tail $activity] $registers $matched $share $saif_pins [expr {1000 * $cell_w}]]
 
 # GRID CHECK
 # A failed check stops nothing here, so that both nets and the drop are still reported.

@@ -170,3 +170,25 @@ report of its own (``pnr-overflow``), and ``make check-flow`` reads it.
 Run on the same build (layout run 31), it shows the 30 tracks as open under
 ``global_route_overflow``; ``make check-flow-bad`` fails a report of 12
 tracks and an unreadable one.
+
+The flow's own drop analysis now takes the cells' activity from the bench's
+workload run in the simulator (a SAIF trace of the design; each flop takes the
+toggle rate and duty of the RTL bit it is named after). ``make power-grid
+check-power check-power-bad`` on the same build (layout run 31), four threads,
+took 1 min 42 s:
+
+=====================  ===================  ===================  ==================
+Figure                 Own, default         Own, workload        Sign-off run 06
+=====================  ===================  ===================  ==================
+worst drop on VDD      25.9 mV (3.70%)      11.9 mV (1.70%)      9.51 mV (1.36%)
+worst drop on VSS      27.1 mV (3.87%)      14.0 mV (2.00%)      13.0 mV (1.86%)
+total power            248 mW               194.0 mW             193.3 mW
+standard cells         about 69 mW          17.1 mW              about 16 mW
+=====================  ===================  ===================  ==================
+
+All 11,399 flops found their bit in the trace (the run stops under 95%).
+The rows ``ir_VDD`` and ``ir_VSS`` are removed from ``signoff/pending``. The
+bad inputs of ``check-power-bad`` (a report without the activity line, one at
+1.3% of the flops, a missing, a non-SAIF and a truncated trace; the truncated
+one is the first 15 lines of a real trace and keeps its header) are all
+caught. The B0 layout was not analysed this way.

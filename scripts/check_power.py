@@ -14,6 +14,7 @@ SOURCES = re.compile(r"sources (\w+) points (\d+) on_strap (\d+)")
 DROP = re.compile(rf"ir (\w+) corner (\w+) supply_v {NUMBER} power_mw {NUMBER} worst_mv {NUMBER} worst_pct {NUMBER}")
 NO_DROP = re.compile(r"ir (\w+) failed")
 WORST = re.compile(rf"worst (\w+) x {NUMBER} y {NUMBER} mv {NUMBER} instance (\S+)")
+ACTIVITY = re.compile(rf"activity (\S+) registers (\d+) matched (\d+) pct {NUMBER} saif_pins (\d+) cells_mw {NUMBER}")
 
 
 def read_pending(path):
@@ -27,11 +28,17 @@ def read_pending(path):
 
 def read_report(path):
     """Entries by kind and net, and the lines that could not be read."""
-    entries = {"grid": {}, "sources": {}, "ir": {}, "worst": {}}
+    entries = {"grid": {}, "sources": {}, "ir": {}, "worst": {}, "activity": None}
     problems = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         line = " ".join(line.split())
         if not line:
+            continue
+        match = ACTIVITY.fullmatch(line)
+        if match:
+            if entries["activity"] is not None:
+                problems.append(f"line {number} repeats the activity entry")
+            entries["activity"] = match
             continue
         for kind, pattern in (("grid", GRID), ("sources", SOURCES), ("ir", DROP), ("ir", NO_DROP), ("worst", WORST)):
             match = pattern.fullmatch(line)
@@ -55,6 +62,8 @@ def main():
     parser.add_argument("--report", required=True, help="power.rpt of the power grid run")
     parser.add_argument("--limits", required=True, help="the locked sign-off limits")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--min-activity", type=float, required=True,
+                        help="least share of registers, in percent, that take their activity from the trace")
     args = parser.parse_args()
 
     try:
@@ -68,6 +77,16 @@ def main():
     # Each result is (key, met, text). A missing or unreadable figure has no key
     # and cannot be held open.
     results = [(None, False, problem) for problem in problems]
+    activity = entries["activity"]
+    if activity is None:
+        results.append((None, False, "no activity entry: the cell power is not from the workload"))
+    else:
+        registers, matched = int(activity[2]), int(activity[3])
+        share = 100 * matched / registers if registers else 0.0
+        results.append((None, share >= args.min_activity,
+                        f"{matched} of {registers} registers take their activity from {activity[1]} "
+                        f"({share:.1f}%, at least {args.min_activity:g}%), {activity[5]} pins by name, "
+                        f"cells {float(activity[6]):.1f} mW"))
     for net in NETS:
         grid = entries["grid"].get(net)
         if grid is None:

@@ -19,10 +19,13 @@ with the items below listed as open, and the hand-off views of both
 revisions were written. The release runs on the same build (`signoff run
 ... --release`, sign-off runs 08 and 09) gave SIGNOFF PASS for both.
 The figures below come from those runs (run record Release 1.0, in `runs/`).
-Two project targets stay open, each listed in `signoff/pending` with its
-figure and cause: global-route overflow and the flow's own drop analysis
-(sign-off's drop check, the hard limit, passes). Sign-off's verdicts do not
-cover them.
+Release 1.0 is commit f41c54a. At the release two project targets stayed
+open in `signoff/pending`: global-route overflow and the flow's own drop
+analysis (sign-off's drop check, the hard limit, passed). Later commits
+change no design, flow stage or constraint: the own drop analysis now takes
+the cells' activity from the workload run and reads 1.70% and 2.00% on the
+release layout, and an own check reads the overflow. Only the global-route
+overflow stays open; sign-off's verdicts do not cover it.
 
 ## RTL freeze
 
@@ -49,7 +52,7 @@ commit d238ed0). "Flow" marks the layout flow's or the ECO's own figure,
 | Clock slew at the registers | 60 ps at TT | 29.3 ps | 29.3 ps |
 | Port skew | 5% of the period (41.65 ps) | 16.4 ps (FF) | 16.4 ps (FF) |
 | SRAM clock advance | at least 30 ps at FF (own) | 31.6 ps | 31.6 ps (tree frozen) |
-| IR drop | 2.5% per rail | 1.36% VDD (9.5 mV), 1.86% VSS (13.0 mV); own analysis, default activity: 3.70%, 3.87% (open) | 1.36% VDD, 1.86% VSS |
+| IR drop | 2.5% per rail | 1.36% VDD (9.5 mV), 1.86% VSS (13.0 mV); own analysis on the workload's activity: 1.70% VDD (11.9 mV), 2.00% VSS (14.0 mV), after the release | 1.36% VDD, 1.86% VSS |
 | Global-route overflow | none (own) | 30 tracks after repair (open); detailed routing clean | ECO routes 171 nets, no congestion |
 | DRC | clean | deck passed on 141 of 704 windows; router 0 | deck passed on 141 of 704 windows; router 0 |
 | LVS | clean | 0 shorts, 0 of 97,400 nets open | 0 shorts, 0 of 97,444 nets open |
@@ -79,13 +82,13 @@ commit d238ed0). "Flow" marks the layout flow's or the ECO's own figure,
     attempts (grid with fewer rail stacks, a 15% reserve at which the global
     router's capacity matched the detailed router, screens under the stack
     columns). Detailed routing starts with that overflow and ends clean.
-  - The flow's own drop analysis reads 3.70% and 3.87% because it takes cell
-    power from default activity (about 69 mW against the workload's 14.3 mW);
-    sign-off reads 1.36% and 1.86%.
 - Weaknesses, not failing a check:
   - Mutants 1, 19 and 30 survive (1 and 30 equivalent, 19 equivalent under
     the 16 ns reset minimum; run record Mutant survivors after sign-off run 03).
   - Sign-off's drc deck ran on 141 of the die's 704 windows.
+  - The own drop analysis gives the nets behind the 96 clock gates the full
+    clock activity (clock gating is not modelled), so it reads 2.4 mV (VDD)
+    and 1.0 mV (VSS) above sign-off.
   - The timing views' clock-to-output arcs are written without the SDC's 5%
     derates (about 30 ps optimistic at SS), and the SRAM views are typical
     only (Integration Notes, section Estimates in the views).
