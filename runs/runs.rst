@@ -26,7 +26,8 @@ Run   Commit   Stage         WNS     TNS      Hold    Overflow  DRC  Area    Rec
 
 Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
 drop per rail is in their record: sign-off read 2.22% (VDD) and 2.23% (VSS) on
-run 22, and the flow's own analysis read 25.9 and 27.1 mV on run 30. The
+run 22, and the flow's own analysis read 25.9 and 27.1 mV on run 30 with
+default activity (11.9 and 14.0 mV on run 31 with the workload's). The
 commit given is the first that holds the run's flow; runs 21 to 24 and 27 to
 30 were built from working copies between commits, as the record says.
 
