@@ -16,7 +16,7 @@ EQ_NETLIST := $(PNR_DIR)/9_final.v
 
 include tools/synth.mk
 include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
-include mk/model.mk
+include $(sort $(wildcard mk/*.mk))
 
 PNR_PLACED_DEF := $(PNR_DIR)/5_place.def
 PNR_FINAL_DEF := $(PNR_DIR)/9_final.def
@@ -61,7 +61,8 @@ check-flow-bad:
 
 # Checks of the routed layout that sign-off does not make, each with its bad input
 OWN_CHECKS := check-flow check-flow-bad check-targets check-targets-bad scan-sim scan-sim-bad \
-  measure check-measures check-measures-bad power-grid check-power check-power-bad
+  measure check-measures check-measures-bad power-grid check-power check-power-bad \
+  check-spares check-spare-clocks check-spares-bad
 own-checks: $(PNR_FINAL_DEF)
 	$(MAKE) -k $(OWN_CHECKS)
 

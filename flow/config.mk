@@ -16,6 +16,12 @@ export SRAM_GRID_CUT_PITCH ?= 0.110
 export PLACE_DENSITY ?= 0.60
 export PLACE_SEED ?= 1
 
+# SPARE GROUPS
+# A group at about every 20 um of rows in each region, and two on the ring clock beside
+# the ring node (Design Specification, section Spare cells).
+export SPARE_PITCH ?= 20
+export SPARE_RING_GROUPS ?= 2
+
 # CLOCK TREE
 # The SDC limits clock slew to 90 ps; the tree and its repairs aim at 80 to leave room
 # for the routed wires, and tree cells stand at most 60 um apart. At 100 um one node of

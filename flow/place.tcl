@@ -40,6 +40,8 @@ puts "place: $screens screens under rail stack columns"
 # FIRST PLACEMENT, FOR THE SCAN ORDER
 set density $::env(PLACE_DENSITY)
 global_placement -density $density {*}$::env(GLOBAL_PLACEMENT_ARGS)
+# The spare flops must exist before the stitching, which takes every scan flop.
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_connect
 

@@ -248,6 +248,8 @@ class Trace:
                 self.unscanned[cell] += 1
             elif inverts or BUFFER.match(cell):
                 source, target = pins.get("A", []), pins.get("Y", [])
+                if not target and name.startswith("spare_"):
+                    continue        # an unused spare drives nothing
                 if len(source) != 1 or len(target) != 1:
                     raise Failure(f"{cell} {name} lacks pin A or Y")
                 self.loads[source[0]].append(position)

@@ -1,0 +1,32 @@
+// Written by make_cases.py in this folder; change that script and run it again.
+module spare_case (clk, ring_clk, rst_n, scan_en, scan_in, scan_out);
+ input clk;
+ input ring_clk;
+ input rst_n;
+ input scan_en;
+ input [3:0] scan_in;
+ output [3:0] scan_out;
+ wire clock_leaf;
+ wire gate_enable;
+ wire gated_clock;
+ wire ring_clock_leaf;
+ wire ring_node_0;
+ wire ring_node_1;
+ wire ring_node_2;
+ wire ring_node_3;
+ wire spare_chain_1;
+ wire spare_chain_2;
+ wire spare_g00_low;
+ wire spare_g01_low;
+ wire spare_g02_low;
+ wire spare_g03_low;
+ BUFx4_ASAP7_75t_R clock_root (.A(clk), .Y(clock_leaf));
+ BUFx2_ASAP7_75t_R ring_clock_buffer (.A(ring_clk), .Y(ring_clock_leaf));
+ BUFx2_ASAP7_75t_R scan_enable_buffer (.A(scan_en), .Y(scan_enable));
+ ICGx1_ASAP7_75t_R clock_gate (.CLK(clock_leaf), .ENA(gate_enable), .GCLK(gated_clock), .SE(scan_enable));
+ SDFHx1_ASAP7_75t_R \u_core.flop  (.CLK(gated_clock));
+ INVx1_ASAP7_75t_R \u_ring.node0  (.A(ring_node_0));
+ INVx1_ASAP7_75t_R \u_ring.node1  (.A(ring_node_1));
+ INVx1_ASAP7_75t_R \u_ring.node2  (.A(ring_node_2));
+ INVx1_ASAP7_75t_R \u_ring.node3  (.A(ring_node_3));
+endmodule
