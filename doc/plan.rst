@@ -520,6 +520,16 @@ the first stage of a synchronizer. ``scan_out`` is tied to 0 in the RTL and
 is driven by the stitched chains in the netlist. ``scan_en`` has its own
 buffer tree.
 
+Once the clock tree is built, each domain's chains are stitched again in
+leaf order: flops are sorted by the place of the buffer or gate that drives
+their clock pin, in a snake, and in a snake within each leaf, then cut into
+chains of the same lengths as before. Stitched by location alone, about half
+the shift paths ran between two leaves and saw the skew of two branches, and
+hold repair padded them. On the layout with spare cells the shift mode took
+4,182 hold buffers in the tree stage; in leaf order it took 2, and the hold
+buffers of the whole layout fell from 8.80% to 3.21% of cell area (run
+record Spare cells and revision B1).
+
 Every flop becomes a scan flop except these four:
 
 - the two flops of the core domain's ``reset_sync``,
@@ -898,6 +908,118 @@ analyses read (sign-off run 06 for the ir check):
    * - standard cells
      - 17.1 mW
      - about 16 mW
+
+
+Spare cells
+===========
+
+A0 carries groups of spare cells so that a later revision can change logic by
+metal only. The fix we expect is small and local: an enable gated into an
+existing path, a two-way select, one more register stage, and repeaters for
+the new wires. Each group therefore holds what one such fix needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - register, on its domain's scan chain
+   * - ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+     - 2, 1
+     - polarity, select inversion
+   * - ``BUFx4f_ASAP7_75t_R``
+     - 1
+     - repeater
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - enable, or a select built from NANDs
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - enable of the other polarity
+   * - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1, 1
+     - two-way select with an inverter
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - compare or conditional inversion
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1, 1
+     - tie net of the group, and a high tie for a used gate's unused input
+
+Every gate input and the flop's D are tied to the group's TIELO, and the
+outputs are left open. The flop's SE is on ``scan_en`` and its clock is on
+the port net of its domain's clock before the tree is built, so the tree
+builder balances it with the other registers and the flop is stitched into
+its domain's chain like any other. The gates, the ties and the tie net are
+marked dont_touch. The flop is not, because the tree builder must connect its
+clock pin. Cells are named ``spare_gNN_<cell><k>`` with the group number.
+
+Count and area
+--------------
+
+A group is 14 cells and 5.508 um of row (1.487 um2). It is laid on two
+abutting rows of at most 2.916 um, because the screens under the rail stack
+columns leave no 5.5 um gap in the bank 2 channel. We aim at about 1% of the
+standard-cell area, 12,345 um2 in layout run 31, which is about 83 groups.
+One group for every 20 um of rows in both directions gives that count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - region
+     - grid
+     - groups
+   * - band (207 by 61 um)
+     - 10 by 3
+     - 30
+   * - each channel, south part (84 um)
+     - 1 by 4
+     - 4
+   * - each channel, north part (168 um)
+     - 1 by 8
+     - 8
+   * - ring domain, beside the ring node
+     -
+     - 2
+   * - total
+     -
+     - 80
+
+The 80 groups are 1,120 cells and 119.0 um2, which is 0.93% of the standard
+cells of the routed A0 and 1.05% at placement. There are no rows north or
+south of the stacks, so no further region needs groups. Each channel gains
+12 groups (17.8 um2), well within the 20% of free sites that the B0 repairs
+need.
+
+Spreading rule
+--------------
+
+The flow places the groups after the first global placement and before the
+chains are stitched, and fixes them. Every region of rows (the band, and the
+south and north part of each channel) gets a grid of anchors at the pitch
+``SPARE_PITCH`` (20 um), and each group takes the free sites nearest its
+anchor, clear of taps, blockages and other groups. The two ring-domain groups
+stand beside the median of the placed ring node cells (``u_ring.*``) and are
+clocked from ``ring_clk``.
+
+The own spare checks read the routed layout and fail when:
+
+- a region of rows has no group, or a row site lies more than 30 um from the
+  centre of its nearest group (the grid gives about 17 um),
+- the spare cells are outside 0.75% to 1.25% of the standard-cell area
+  (fillers left out),
+- a group lacks a cell of the mix, holds a cell outside it, has a cell that is
+  not fixed or an input off its tie net, has a used output, or spreads more
+  than 4 um from its centre,
+- no ``ring_clk`` group stands within 15 um of the ring node's median cell,
+- a spare flop's clock, traced back through buffers and inverters, passes a
+  clock gate, is inverted, or reaches a port other than ``clk`` or
+  ``ring_clk``.
 
 
 Clocking

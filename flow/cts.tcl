@@ -55,6 +55,7 @@ estimate_parasitics -placement
 split_slow_clock_nets
 
 hold_sram_advance placement
+source $::env(FLOW_DIR)/scan_order.tcl
 run_hook POST_CTS_TCL
 
 # TIMING REPAIR

@@ -47,6 +47,9 @@ proc reread_sdc {} {
 # Every port but the clocks must meet a buffer first. Ports left without one, such as
 # outputs driven by gates, get one, and all are kept from the repairs, which would
 # otherwise merge some into logic. Run after the tree, so that the tree does not move.
+# B0 may not resize a kept buffer either, so an output's buffer is strong enough for
+# B0's 90 ps on the wire to its edge pin: a BUFx2 beside a lookup port's register,
+# 39 um from the pin and with the counters' load on the same net, reached 91 ps.
 proc keep_port_buffers {} {
   set port_buffers {}
   foreach port [concat [all_inputs] [all_outputs]] {
@@ -54,7 +57,8 @@ proc keep_port_buffers {} {
     set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
     set pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == $side"]
     if {[llength $pins] != 1 || ![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $pins] ref_name]]} {
-      insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer
+      set cell [expr {$side eq "output" ? "BUFx4f_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+      insert_buffer -net [get_nets -of_objects $port] -buffer_cell $cell -buffer_name port_buffer
       set pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == $side"]
     }
     lappend port_buffers [get_cells -of_objects $pins]

@@ -4,64 +4,10 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc clock_source {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set next ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        if {[[$iterm getMTerm] getName] in {CLK A}} { set next [$iterm getNet] }
-      }
-    }
-    if {$next eq ""} { return "" }
-    set net $next
-  }
-  return ""
-}
+source $::env(FLOW_DIR)/scan_flops.tcl
 
 # SCAN FLOPS AND THEIR CLOCKS
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set source [clock_source [[$inst findITerm CLK] getNet]]
-    if {$source ni {clk ring_clk}} {
-      error "scan: [$inst getName] is clocked from '$source', not from clk or ring_clk"
-    }
-    dict set flops [$inst getName] $source
-  }
-}
-
-# A flop whose D cone reaches a flop of the other clock within three cells is a
-# synchronizer's first stage, and no chain may end there.
-proc first_stage {inst domain flops} {
-  set front [list [[$inst findITerm D] getNet]]
-  for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        set name [$driver getName]
-        if {[dict exists $flops $name]} {
-          if {[dict get $flops $name] ne $domain} { return 1 }
-          continue
-        }
-        if {[[$driver getMaster] isSequential]} continue
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
-        }
-      }
-    }
-    set front $next
-  }
-  return 0
-}
+set flops [scan_flops $block]
 
 # SNAKE ORDER
 set lane [expr {10 * $dbu}]
