@@ -80,13 +80,13 @@ $(PNR_DIR)/3_pdn.odb: $(PNR_STAMPS)/pdn
 	$(call pnr_run,pdn)
 
 $(PNR_STAMPS)/place: PNR_FORCE $(PNR_DIR)/3_pdn.odb
-	$(call pnr_stamp,$(PNR_DIR)/3_pdn.odb $(PNR_TIMED) flow/place.tcl flow/scan_stitch.tcl flow/channel_use.tcl,\
-	  $(PLACE_DENSITY) $(GLOBAL_PLACEMENT_ARGS) $(CLOCK_SLEW_LIMIT))
+	$(call pnr_stamp,$(PNR_DIR)/3_pdn.odb $(PNR_TIMED) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_flops.tcl flow/channel_use.tcl,\
+	  $(PLACE_DENSITY) $(GLOBAL_PLACEMENT_ARGS) $(CLOCK_SLEW_LIMIT) $(SPARE_PITCH) $(SPARE_RING_GROUPS))
 $(PNR_DIR)/5_place.odb: $(PNR_STAMPS)/place
 	$(call pnr_run,place)
 
 $(PNR_STAMPS)/cts: PNR_FORCE $(PNR_DIR)/5_place.odb
-	$(call pnr_stamp,$(PNR_DIR)/5_place.odb $(PNR_TIMED) flow/cts.tcl flow/sram_clock.tcl flow/clock_nets.tcl,\
+	$(call pnr_stamp,$(PNR_DIR)/5_place.odb $(PNR_TIMED) flow/cts.tcl flow/sram_clock.tcl flow/clock_nets.tcl flow/scan_order.tcl flow/scan_flops.tcl,\
 	  $(CLOCK_SLEW_LIMIT) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_ARGS) \
 	  $(PORT_SKEW_AIM) \
 	  $(SRAM_CLOCK_REQUEST) $(SRAM_CLOCK_ADVANCE_FAST) $(SRAM_CLOCK_ADVANCE_MAX) $(SRAM_CLOCK_GAIN) \
