@@ -5,7 +5,8 @@ Almandine-IOTLB Design Review
 Rows 1 to 11 come from the first review of the plan, rows 12 to 15 from a
 second review, rows 16 to 21 from the design decisions and the writing
 of the Design and Interface Specifications, and rows 22 to 26 from the review
-of the power-grid revision after sign-off run 04. In the last column, every test or run
+of the power-grid revision after sign-off run 04, and rows 27 to 30 from the
+review of the spare cells and revision B1. In the last column, every test or run
 column has passed unless the row says "open", in which case the reason
 follows.
 
@@ -249,3 +250,40 @@ follows.
        mouths of the channels (layout runs 30 and 31), against 233 before.
      - global-route overflow in the grid record: 233 (run 19), 100 (run
        25), 20 (run 26), 30 (runs 30 and 31)
+   * - 27
+     - An allowance for spare cells that the logic check never reports
+       matches nothing, and sign-off fails such an allowance, so A0, B0 and
+       B1 would lose SIGNOFF PASS.
+     - medium
+     - No allowance is written ahead of a finding. The logic and structure
+       checks run on A0 with spares reported nothing on ``spare_*``, so the
+       configurations carry no entry for them.
+     - sign-off ``size``, ``structure``, ``crossings``, ``equiv``, ``rtl``
+       on A0 with spares (``--only``), then the whole runs
+   * - 28
+     - A forced MISS with ``rsp_data`` zeroed needs about 90 gates at the
+       ports, where a few dozen spare cells stand.
+     - high
+     - A forced MISS changes ``rsp_status`` only and keeps tag, epoch and
+       data. The Interface Specification says that a MISS's data is not to
+       be used in B1. The spare gates were counted by region on the A0
+       layout before the patch was written.
+     - B1 bench run ``+test=sweep`` against the patched model; the ECO's
+       plan report (spares used by type and place)
+   * - 29
+     - A spare flop on a gated leaf samples only when its group's gate is
+       open, so after the last slot retires with no traffic to that bank
+       the other banks keep answering MISS.
+     - high
+     - Spare flops take the clock port's net before the tree is built,
+       never a net behind a clock gate.
+     - own check ``check-spare-clocks`` on A0 and B1; B1 bench run
+       ``+test=sweep`` (a sweep that ends, then lookups to one other bank)
+   * - 30
+     - FAULT turned into MISS makes a non-canonical lookup walk, and its
+       fill is written at the canonical alias; counter 3 stops counting it.
+     - medium
+     - Only HIT, WALK_S1 and WALK_S2 become MISS. FAULT (010) keeps its bit 1
+       because its bit 0 is clear.
+     - B1 bench run ``+test=sweep`` (12 non-canonical lookups during a sweep
+       with the bit set, counter 3 up by 12)

@@ -373,7 +373,8 @@ At its e3 edge every way w of the bank gives:
      - 0
 
 ``rsp_data`` is {size, perm, PPN} of the chosen entry. Statuses 5 to 7 are
-never sent. Every status carries ``rsp_epoch``.
+never sent. Every status carries ``rsp_epoch``. In B1 a sweep miss can
+replace the status after this table (section Sweep Miss).
 
 Response Timing and Order
 -------------------------
@@ -386,6 +387,56 @@ that it waits for its bank adds one cycle. A port's responses come in the
 order of its requests. Each port has a two-entry buffer with a registered
 ready, so it accepts one request per cycle while its requests are granted
 every cycle. Only the oldest waiting request of a port asks for a bank.
+
+Sweep Miss
+----------
+
+B1 adds CONTROL bit 1, ``sweep_miss`` (section Registers). While it is set,
+a lookup that is checked while a sweep runs is answered MISS, so that the
+requester walks the page table again. A0 and B0 have no such bit. With the
+bit at 0, B1 answers exactly as B0, cycle for cycle.
+
+A lookup is a sweep miss when, in the cycle that ends at its e3 edge, both
+of these hold:
+
+- the bit, as the core sees it, is 1,
+- some slot is active, in any bank.
+
+This is the cycle in which the lookup's slot check reads its bank's copy of
+the slot state, and that copy equals the central slot table in every cycle.
+For a lookup granted in cycle g the cycle is g+2, whatever it waited in its
+buffer before the grant. A slot activated at edge a and retired at edge r
+is active in the cycles that end at edges a+1 to r, so the first lookup that
+it makes a sweep miss has e3 = a+1 and the last has e3 = r. Activity in
+other banks counts, so a lookup to a bank whose own pass is over is still a
+sweep miss while another bank sweeps.
+
+The bit crosses to ``clk`` through a two-stage synchronizer. A write of
+CONTROL at a ``ring_clk`` edge is seen in the cycle that ends at clk edge E
+when edge E-2 comes after the ``ring_clk`` edge. Where edge E-2 coincides
+with it, either value can be seen. The first ``ring_clk`` edge of a ring
+reset clears the bit, and the core sees that in the same way. ``rst_n``
+leaves the register as it is, but clears the synchronizer and every slot, so
+no lookup is a sweep miss until a slot is activated after the core's init.
+
+A sweep miss changes only the status, as follows. FAULT is kept, so a
+non-canonical lookup is still answered FAULT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - status of section Lookup Result
+     - status sent
+   * - 0 MISS, 2 FAULT
+     - unchanged
+   * - 1 HIT, 3 WALK_S1, 4 WALK_S2
+     - 0 MISS
+
+``rsp_tag``, ``rsp_epoch`` and ``rsp_data`` are those of the response that
+the sweep miss replaces, so the data of a MISS is not to be used in B1,
+where it can hold the page of a replaced hit. The counters count the status
+sent (section Counters).
 
 
 Bank Arbitration
@@ -641,7 +692,9 @@ Registers
      - CONTROL
      - RW
      - 0x1
-     - bit 0 count_enable, other bits read 0 and ignore writes
+     - bit 0 count_enable, bit 1 sweep_miss (B1, section Sweep Miss), other
+       bits read 0 and ignore writes. A0 and B0 read bit 1 as 0 and ignore
+       it.
    * - 0x03
      - STATUS
      - RO
@@ -673,7 +726,9 @@ Counters
 
 Counters are 32 bits, wrap, reset to 0 with ``rst_n``, and count only while
 count_enable, as seen in the core domain through a two-stage synchronizer.
-Each counts its event in the cycle of the event, by up to 2 per cycle.
+Each counts its event in the cycle of the event, by up to 2 per cycle. A
+response counts by the status sent, so in B1 a sweep miss counts under
+counter 2 and a FAULT under counter 3 whatever sweep_miss is.
 
 .. list-table::
    :header-rows: 1
