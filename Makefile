@@ -76,16 +76,19 @@ signoff-mutants:
 signoff-early: $(PNR_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF) -j $(CHECK_JOBS) --out build/signoff_early
 
-# A0 and B0 are each judged in full, even where the other fails, and the views of both
-# are written last. The target fails if any step did.
+# A0, B0 and B1 are each judged in full, even where another fails, and the views of
+# all three are written last. The target fails if any step did.
 signoff: gds
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) signoff-b0 || status=1; \
+	  $(MAKE) signoff-b1 || status=1; \
 	  $(MAKE) handoff check-lef-pins || status=1; \
 	  $(MAKE) handoff-b0 || status=1; \
 	  $(MAKE) check-lef-pins LAYOUT=$(B0_DIR) || status=1; \
+	  $(MAKE) handoff-b1 || status=1; \
+	  $(MAKE) check-lef-pins LAYOUT=$(B1_DIR) || status=1; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -162,3 +165,28 @@ signoff-b0: b0
 OWN_CHECKS += b0-limits b0-checks-bad check-lef-pins-bad
 
 .PHONY: b0-limits b0-limits-bad b0-check b0-check-measures b0-check-flow b0-checks b0-checks-bad signoff-b0
+
+# B1 STEPPING
+# The ECO in tools/b1.mk connects spare cells of the routed B0 layout in B1_START. Its
+# equivalence reference is the patched copy of the RTL, synthesized on its own.
+signoff-b1: b1 b1-synth
+	@status=0; \
+	  signoff run signoff/$(TOP)_b1.toml -D b1=$(B1_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) b1-checks || status=1; \
+	  exit $$status
+
+.PHONY: signoff-b1
+
+# B1's own checks read the layout as it stands, as B0's do.
+b1-check-measures:
+	python3 scripts/check_measures.py --report $(B1_DIR)/measure/measure.rpt --pending signoff/pending
+
+b1-check-flow:
+	python3 scripts/check_flow.py --reports $(B1_DIR)/reports --pending signoff/pending
+
+b1-checks:
+	$(MAKE) b1-measure
+	$(MAKE) -k b1-check-measures b1-check-flow
+	$(MAKE) check-spare-clocks PNR_DIR=$(B1_DIR)
+
+.PHONY: b1-check-measures b1-check-flow b1-checks

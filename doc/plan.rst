@@ -1022,6 +1022,86 @@ The own spare checks read the routed layout and fail when:
   ``ring_clk``.
 
 
+Revision B1
+===========
+
+B1 adds the sweep miss of the Interface Specification (section Sweep Miss)
+to B0 by metal only. The RTL, model and bench changes are patches in
+``eco/b1`` that make applies to a copy (``make b1-src``), and the copy is
+synthesized on its own as the equivalence reference (``make b1-synth``). The
+ECO (``make b1``) starts from B0's routed database and connects spare cells.
+No cell is added, removed, moved or resized, fill included.
+
+Logic
+-----
+
+The patched RTL is written as the spare gates build it, register for
+register, because sign-off proves the routed netlist against it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - RTL register or term
+     - built from
+     - placed
+   * - CONTROL bit 1
+     - scan flop, OAI22 write select, NOR2 ring reset, inverter
+     - ring-domain group beside the ring node
+   * - CONTROL read of bit 1
+     - two NAND2, NOR2, AOI22 and inverter into ``response_payload[1]``
+     - the same group
+   * - synchronizer, two stages
+     - scan flop and NOR2 core reset each
+     - the two ``clk`` groups nearest the CONTROL flop
+   * - any slot active
+     - four NAND2 on the active bits' QN, two NOR2, an OAI22 as NAND2
+     - the two groups nearest the slot table
+   * - ``sweep_miss_e3``
+     - scan flop, NOR2 of the inverted synchronizer output and no slot active
+     - a group beside the lookup ports
+   * - ``sweep_miss_e4``
+     - scan flop, inverter, and an inverter and buffer for the force
+     - the next group
+   * - status bits 0 and 2 of each port
+     - inverter and NOR2 with the force
+     - the group nearest each response register
+   * - status bit 1 of each port
+     - inverter and AOI22 (force and bit 0), B2 held by the group's TIEHI
+     - the same, with bit 0 restored by an INVx2 where it is rebuilt elsewhere
+
+The existing nets that the ECO reads are found from the registers around
+them: the CONTROL write, its inverse and the ring reset on the OA33 that
+loads ``count_enable``, the pass state, the read and the load enable on the
+AND4 that selects the SCRATCH read of ``response_payload[1]``, the active
+bits on the QN of ``u_sweep.active``, and each status bit on the D pin of
+its response register. The plan stops if one of these cells is not of the
+kind expected, so a changed B0 cannot be patched by mistake.
+
+Wires
+-----
+
+Spare cells are weak, so the plan keeps new wires short. A spare flop's QN
+that must reach a far load goes through its own group's buffer first, and a
+wire longer than 54 um is repeated by the free spare buffer within 45 um
+(72 um where none is nearer) that is nearest its sinks and at most 16 um off
+the way. An inverter pair, with the INVx2 driving, serves within 24 um where
+no buffer is free. Each
+status bit is rebuilt in the group nearest its response register, so the
+old status wire gets one short branch. The force reaches each port group
+through that group's buffer, from the root or from a nearer group's buffer.
+
+Routing
+-------
+
+The ECO destroys the wires of the nets whose pins changed, routes them
+again incrementally, and checks that every cell kept its master and place.
+A report compares B0's and B1's wiring net by net and names the layers that
+changed. Sign-off's frozen check holds the cells, ports, pins, pin order,
+outline and clock tree to B0's, and the layers that must not change (V0, V7,
+M8, V8, M9). Hold and slew are met with spare buffers and inverters alone.
+
+
 Clocking
 ========
 
