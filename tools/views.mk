@@ -2,6 +2,7 @@
 # laypnr writes the views of a routed layout for the chip's top level into LAYOUT/handoff:
 #   make handoff                          A0, from build/pnr
 #   make handoff-b0                       B0, from build/b0 with the constraints of constraints/b0
+#   make handoff-b1                       B1, from build/b1 with B0's constraints
 #   make handoff LAYOUT=DIR STEPPING=B0   any routed folder that holds 9_final.odb and 9_final.gds
 # The layout is taken as it stands. No rule here has a layout file as a prerequisite,
 # because pnr.mk's stamps would then redo stages on any new constraint.
@@ -21,10 +22,11 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES := func scan_shift
 LEF_PINS_BAD := tests/cases/lef_pins_bad
 
-# B0's mode files set the stepping and read A0's.
+# B0's mode files set the stepping and read A0's. B1 keeps B0's limits and constraints.
 SDC_DIR_A0 := constraints
 SDC_DIR_B0 := constraints/b0
-HANDOFF_SDC_DIR = $(or $(SDC_DIR_$(STEPPING)),$(error handoff: STEPPING must be A0 or B0, not $(STEPPING)))
+SDC_DIR_B1 := constraints/b0
+HANDOFF_SDC_DIR = $(or $(SDC_DIR_$(STEPPING)),$(error handoff: STEPPING must be A0, B0 or B1, not $(STEPPING)))
 HANDOFF_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/b0/*.sdc))
 HANDOFF_SDC_COPY = $(HANDOFF_WORK)/constraints
 
@@ -33,7 +35,7 @@ HANDOFF_VIEWS = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).sp
   $(foreach mode,$(VIEW_MODES),$(VIEW_BASE)_$(mode).sdc) \
   $(HANDOFF_DIR)/README.rst
 
-.PHONY: handoff handoff-b0 check-lef-pins check-lef-pins-bad VIEWS_FORCE
+.PHONY: handoff handoff-b0 handoff-b1 check-lef-pins check-lef-pins-bad VIEWS_FORCE
 
 handoff: $(HANDOFF_VIEWS)
 	@python3 scripts/check_lef_pins.py --lef $(VIEW_BASE).lef --order $(PIN_ORDER)
@@ -42,6 +44,9 @@ handoff: $(HANDOFF_VIEWS)
 
 handoff-b0:
 	$(MAKE) handoff LAYOUT=$(B0_LAYOUT) STEPPING=B0
+
+handoff-b1:
+	$(MAKE) handoff LAYOUT=$(or $(B1_DIR),build/b1) STEPPING=B1
 
 # $(1) view, $(2) log name, $(3) settings, $(4) files written
 define views_run
