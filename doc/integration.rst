@@ -325,28 +325,30 @@ the outputs carry shift data (Interface Specification, section Scan).
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 3,742
+     - 3,768
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 3,742
+     - 3,768
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 3,743
+     - 3,769
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``ring_clk``
-     - 168
+     - 170
 
-The flop counts are those of layout run 31 (release 1.0). The chains are stitched by
-location after global placement, so their order belongs to each layout and
-is read from its routed netlist. The core chains are balanced, and no chain
-ends on the first stage of a synchronizer. ``scan_out`` is 0 in the RTL and
-is driven by the chains only in the routed netlist.
+The flop counts are those of the release 1.1 layout, and include the 80
+spare flops (78 on ``clk``, 2 on ``ring_clk``). The chains are stitched by
+location after global placement and again in clock-leaf order once the tree
+is built, so their order belongs to each layout and is read from its routed
+netlist. The core chains are balanced, and no chain ends on the first stage
+of a synchronizer. ``scan_out`` is 0 in the RTL and is driven by the chains
+only in the routed netlist.
 
 ``scan_en`` is a static input with its own buffer tree. The budgets of the
 scan pins are in section Port Budgets. The timing views are of function
@@ -359,9 +361,10 @@ Hand-off Views
 
 ``make handoff`` writes the A0 views of the routed layout in ``build/pnr``
 into the layout's ``handoff`` folder. ``make handoff-b0`` writes the B0
-views of the ECO's layout in ``build/b0`` with the B0 constraints. Another
-routed folder is taken with ``make handoff LAYOUT=DIR STEPPING=B0`` (or
-``A0``). The targets take the layout as it stands and rebuild none of it.
+views of the ECO's layout in ``build/b0`` with the B0 constraints, and
+``make handoff-b1`` the B1 views of ``build/b1`` with the same constraints.
+Another routed folder is taken with ``make handoff LAYOUT=DIR STEPPING=B0``
+(or ``A0``, ``B1``). The targets take the layout as it stands and rebuild none of it.
 Each set comes with a README that records the layout and stepping it was
 written from.
 
@@ -467,3 +470,30 @@ buffers added, 60 cells resized, none moved) and added no hold buffer, and
 B0's whole sign-off (sign-off run 07) passed with 13.4 ps of setup at SS
 and 10.8 ps of hold at FF under the 10 ps uncertainty (record of release
 1.0).
+
+
+Spare Cells
+===========
+
+A0, and so B0 and B1, carry 80 groups of spare cells, every instance named
+``spare_*`` (Design Specification, section Spare cells). Unused spares have
+their inputs tied low and their outputs open, and each spare flop is on its
+domain's scan chain with D tied low. They add nothing that the chip sees at
+the ports, but they appear in the routed netlists, the SPEF and the GDS.
+
+
+B1 Stepping
+===========
+
+B1 is B0 with the sweep miss of the Interface Specification (section Sweep
+Miss), made by metal only from spare cells. Its limits and constraints are
+B0's, and it keeps B0's cells, fill, ports, pins, pin order, outline and clock
+tree, so B0's abstract and pin plan carry over. The chip takes the B1 GDS,
+netlist, SPEF, Liberty and SDC views (``make handoff-b1``) in place of B0's.
+
+For the chip, B1 differs from B0 in two ways:
+
+- CONTROL bit 1 (``sweep_miss``) reads and writes. It resets to 0, so B1
+  answers as B0 until software sets it.
+- While it is set, a MISS may carry the tag, epoch and data of the hit it
+  replaces. Requesters must not use the data of a MISS.

@@ -1,0 +1,184 @@
+Spare cells and revision B1
+===========================
+
+Release 1.1 puts spare-cell groups into the A0 layout and makes revision B1
+from B0's routed layout by metal only. This record covers layout runs 32 to
+38, the B1 ECO on them, and the release run on a clean checkout.
+
+Spare groups in A0 (layout run 32)
+----------------------------------
+
+The flow places 80 groups of 14 cells after the first global placement
+(Design Specification, section Spare cells): 30 in the band, 4 in the south
+and 8 in the north part of each channel, and 2 on ``ring_clk`` beside the
+ring node. Before the whole run, sign-off's logic and structure checks ran on
+this layout with their own output folder:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  rtl          6 of 6 items passed
+
+No item or note named a spare cell, so the configurations carry no allowance
+for them (review row 27). The flow's own figures beside layout run 31:
+
+======================  ===========  ===========
+Figure                  Run 31       Run 32
+======================  ===========  ===========
+setup at SS             +10.5 ps     +9.0 ps
+hold                    +14.5 ps     +14.6 ps
+global-route overflow   30 tracks    9 tracks
+router DRC              0            0
+hold-buffer area        6.59%        8.80%
+======================  ===========  ===========
+
+The hold-buffer area missed its 7% limit. The tree's second round came out
+deeper than in run 31 (latency 448 to 535 ps at SS against 330 to 418), and
+the hold buffers grew from 9,660 to 13,540. By their loads, 9,687 of them
+pad shift paths into SI (7,452 in run 31) and 2,244 functional D pins (1,335).
+The shift-mode hold repair in the tree stage alone added 4,182 buffers.
+
+Three trials on run 32's placement changed the tree rounds, to see whether
+the tree's depth was the cause:
+
+=====================================================  ============  ================
+Trial                                                  hold buffers  note
+=====================================================  ============  ================
+run 33: stop after the first round                     8.32%         381 to 462 ps
+run 34: no SRAM advance request, rounds as before      7.99%         394 to 476 ps
+run 35: no request, first round only                   n/a           7 SRAMs short of
+                                                                     their advance
+=====================================================  ============  ================
+
+None came under 7%, so the tree's depth was not the main cause. The chains
+are stitched by location before the tree exists, and about half of the
+shift paths ran between two leaves, where they see the skew of two branches.
+Run 36 stitches the chains again in clock-leaf order once the tree is built
+(Design Specification, section Scan Shift): the tree stage's shift-mode
+hold repair then found 4 endpoints and added 2 buffers, and the layout's hold
+buffers fell to 4,626 (3.21%). The scan shift simulation passed on all four
+chains, and both of its bad inputs were caught.
+
+B0's ECO on run 36 left three pins over 90 ps after three rounds, all on
+``lk1_rsp_valid``: the port at 90.96 ps, driven by a BUFx2 that the flow had
+inserted as the port's buffer 39 um from the pin and kept from every repair,
+with the event counters' load on the same net. B0 may not resize a kept
+buffer, so run 37 gives an output that lacks a buffer a BUFx4f instead. B0's
+ECO then met every limit in one round.
+
+Layout run 38 is the release run's A0 layout. Its ``9_final.def`` has the
+same MD5 sum as run 37's (0fcd98a3...).
+
+=============================  ========  ========  ========
+Figure                         Run 36    Run 37    Run 38
+=============================  ========  ========  ========
+setup at SS                    +9.7 ps   +7.9 ps   +7.9 ps
+hold                           +12.1 ps  +12.9 ps  +12.9 ps
+global-route overflow          10        11        11
+router DRC                     0         0         0
+hold-buffer area               3.21%     3.21%     3.21%
+B0 ECO pins over 90 ps         3         0         0
+=============================  ========  ========  ========
+
+Spare census of run 38 (``make check-spares``): 80 groups, all complete,
+tied, fixed and clocked from a clock port; 119.0 um2, 0.98% of the standard
+cells; the farthest site 16.6 um from a group (bank 2), against 30 um; both
+``ring_clk`` groups within 15 um of the ring node. Every spare flop's clock
+reaches ``clk`` or ``ring_clk`` through 19 to 21 buffers and no clock gate.
+
+Usable spare gates by region
+----------------------------
+
+Counted on the A0 layout before the B1 patch was written. Each group holds
+1 scan flop, 3 inverters (one INVx2), 1 BUFx4f, 2 NAND2, 2 NOR2, 1 AOI22,
+1 OAI22 and 1 XOR2.
+
+==========================  ======  =====  =========  ===========  ==========
+Region                      groups  flops  inverters  NAND2, NOR2  AOI22, OAI22
+==========================  ======  =====  =========  ===========  ==========
+band                        30      30     90         60, 60       30, 30
+each channel, south         4       4      12         8, 8         4, 4
+each channel, north         8       8      24         16, 16       8, 8
+ring node (``ring_clk``)    2       2      6          4, 4         2, 2
+==========================  ======  =====  =========  ===========  ==========
+
+B1 needs one ring-domain flop and nine gates beside the ring node, and at
+each lookup port an inverter and a NOR2 or AOI22 for every status bit, so
+the change was placed at the ports' response registers and not in the
+bank's hit loop (review row 28).
+
+The B1 ECO
+----------
+
+The ECO was written and tried on B0's ECO of run 32, then of run 37. Each
+try was judged by the ECO's own timing on extracted wires under B0's
+constraints, with the limits taken with ``scan_en`` free:
+
+=====================================================================  ======  =========
+Try on run 32's B0 (cause of the misses that remained)                  misses  setup SS
+=====================================================================  ======  =========
+first plan: spare flops' QN and an INVx1 drive wires up to 150 um       34      +5.45 ps
+own buffer after each spare flop, repeaters, one group per port         7       +8.91 ps
+inverter pairs of INVx1 as repeaters over 42 um                         9       +8.91 ps
+e3 and e4 beside the ports; taps lengthen lk1's bit 0 status wire       3       +2.26 ps
+bits rebuilt in separate groups; a branch on lk0's bit 0 status wire    3       +8.72 ps
+status gates toward the wire's driver; an AOI22 drives 34 um            6       -22.86 ps
+status gates beside each register, bit 0 copied by an INVx2            0       +8.71 ps
+=====================================================================  ======  =========
+
+The last plan on run 37's B0 also left no miss (+7.91 ps at SS).
+
+On run 37's B0 (the same as the release run's), the plan uses 62 cells in 20
+groups: 5 scan flops, 11 INVx1, 2 INVx2, 19 BUFx4f, 6 NAND2, 11 NOR2,
+3 AOI22, 2 OAI22 and 3 TIEHI. No XOR2 is used.
+
+=======  ================  ==================================================
+Group    place (um)        use
+=======  ================  ==================================================
+g00      80, 9 (ring)      CONTROL bit 1, its write select and ring reset,
+                           the read of bit 1 into ``response_payload[1]``
+g52      80, 13            synchronizer first stage, core reset, buffer
+g53      80, 34            synchronizer second stage, core reset, buffer
+g55,     81, 76; 75, 96;   repeaters of the synchronized bit to e3
+g05, g03 34, 96
+g60,     126, 241;         any slot active (four NAND2, two NOR2, an OAI22),
+g59      126, 221          buffers
+g58,     127, 200; 127,    repeaters of any slot active to e3
+g56,     157; 117, 137;
+g27,     75, 137; 33, 137
+g25, g23
+g13      33, 116           ``sweep_miss_e3`` and its NOR2, buffer
+g12      14, 116           ``sweep_miss_e4``, the force's inverter and root
+                           buffer
+g42      28, 55            lk0 status bit 0, bit 0 copy for bit 1, force
+                           buffer
+g43      28, 75            lk0 status bit 1, force buffer
+g32      28, 157           lk0 status bit 2, lk1 status bit 0 and its copy,
+                           force buffer
+g23      33, 137           lk1 status bits 1 and 2
+g02, g22 15, 96; 15, 137   repeaters of the force
+=======  ================  ==================================================
+
+The ECO touched 106 nets, all of which the router wired again; the changed
+layers are M1 to M7 and V1 to V6 (106 nets on M1 and M2, 91 on M3, 51 on M4,
+32 on M5, 23 on M6, 16 on M7). No cell was added, removed, moved or resized,
+the router left no DRC violation, and the ECO's antenna check found none.
+
+Timing before and after, the ECO's own figures in ps:
+
+=====================  ========  ========
+Figure                 B0        B1
+=====================  ========  ========
+func setup SS          +7.94     +7.91
+func hold FF           +7.87     +7.87
+scan_shift setup SS    +4582.5   +4581.9
+scan_shift hold FF     +7.87     +7.87
+limit misses           0         0
+=====================  ========  ========
+
+The worst hold through a new cell is 14.0 ps at FF, and the crossing from
+the CONTROL flop into the first synchronizer stage has 672 ps of slack
+against its 833 ps bound.
