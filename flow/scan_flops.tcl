@@ -19,11 +19,13 @@ proc clock_source {net} {
   return ""
 }
 
-# A flop whose D cone reaches a flop of the other clock within three cells is a
-# synchronizer's first stage, and no chain may end there.
-proc first_stage {inst domain flops} {
+# A flop whose D cone reaches a flop of the other clock within a few cells is a
+# synchronizer's first stage, and no chain may end there. After the tree, repair has
+# buffered the reset nets, so the cone is followed further, and the reset
+# synchronizers' flops, which have no scan twin, count by their own clock.
+proc first_stage {inst domain flops {depth_limit 3} {every_register 0}} {
   set front [list [[$inst findITerm D] getNet]]
-  for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < $depth_limit && [llength $front]} {incr depth} {
     set next {}
     foreach net $front {
       foreach iterm [$net getITerms] {
@@ -34,13 +36,20 @@ proc first_stage {inst domain flops} {
           if {[dict get $flops $name] ne $domain} { return 1 }
           continue
         }
-        if {[[$driver getMaster] isSequential]} continue
+        if {[[$driver getMaster] isSequential]} {
+          if {!$every_register} continue
+          set clock [$driver findITerm CLK]
+          if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [clock_source [$clock getNet]] ni [list $domain ""]} {
+            return 1
+          }
+          continue
+        }
         foreach input [$driver getITerms] {
           if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
         }
       }
     }
-    set front $next
+    set front [lsort -unique $next]
   }
   return 0
 }

@@ -43,7 +43,7 @@ foreach {domain count first} {clk 3 0 ring_clk 1 3} {
   for {set index 0} {$index < $count} {incr index} {
     set chain [lrange $ordered [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
     for {set back [expr {[llength $chain] - 1}]} {$back > 0} {incr back -1} {
-      if {![first_stage [$block findInst [lindex $chain $back]] $domain $flops]} break
+      if {![first_stage [$block findInst [lindex $chain $back]] $domain $flops 8 1]} break
     }
     if {$back < [llength $chain] - 1} {
       set last [lindex $chain end]
@@ -90,22 +90,29 @@ dict for {chain members} $chains {
     puts $listing "$chain $bit [string map {\\ {}} $name] [expr {$bit % 2}]"
     incr bit
   }
-  # The scan_out port is reached through buffers that repair may have resized or
-  # doubled, so the path is traced back from the port to the last flop.
-  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set output ""
-  for {set depth 0} {$depth < 16} {incr depth} {
+  # The scan_out port is reached through buffers or inverters that repair may have
+  # rebuilt. The path is followed back while it feeds nothing else, and its first cell
+  # moves to the new last QN. A cell nearer the old last flop may also drive functional
+  # loads, which must keep reading that flop.
+  set cell ""
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
+  }
+  if {$cell eq "" || ![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+    error "scan order: scan_out\[$chain\] is not driven by a buffer or inverter"
+  }
+  while 1 {
+    set net [[$cell findITerm A] getNet]
+    set loads 0
     set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
     }
-    if {$driver eq "" || [[$driver getMaster] isSequential]} break
-    set output [$driver findITerm A]
-    set net [$output getNet]
+    if {$loads != 1 || [llength [$net getBTerms]] || $driver eq "" ||
+        ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+    set cell $driver
   }
-  if {$output eq "" || $driver eq ""} {
-    error "scan order: no buffered path from scan_out\[$chain\] back to a flop"
-  }
+  set output [$cell findITerm A]
   lappend old_nets [$output getNet]
   $output disconnect
   $output connect $previous
