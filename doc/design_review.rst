@@ -246,11 +246,11 @@ follows.
      - high
      - Stacks only on chosen pairs, with their M4 and M6 pads on the
        tracks and none over the channel mouths, and global placement screens
-       under the columns. Open: 11 tracks of overflow remain at the top
-       mouths of the channels (layout run 38), against 233 before.
+       under the columns. Open: 26 tracks of overflow remain at the top
+       mouths of the channels (layout run 40), against 233 before.
      - global-route overflow in the grid record: 233 (run 19), 100 (run
-       25), 20 (run 26), 30 (runs 30 and 31), 11 with the spare cells
-       (runs 37 and 38)
+       25), 20 (run 26), 30 (runs 30 and 31), 26 with the spare cells
+       (runs 39 and 40)
    * - 27
      - An allowance for spare cells that the logic check never reports
        matches nothing, and sign-off fails such an allowance, so A0, B0 and

@@ -523,7 +523,10 @@ buffer tree.
 Once the clock tree is built, each domain's chains are stitched again in
 leaf order: flops are sorted by the place of the buffer or gate that drives
 their clock pin, in a snake, and in a snake within each leaf, then cut into
-chains of the same lengths as before. Stitched by location alone, about half
+chains of the same lengths as before. No chain then ends on a flop whose D
+cone reaches a register of the other clock within eight cells, the reset
+synchronizers included, and only the part of the path to ``scan_out`` that
+feeds nothing else moves to the new last flop. Stitched by location alone, about half
 the shift paths ran between two leaves and saw the skew of two branches, and
 hold repair padded them. On the layout with spare cells the shift mode took
 4,182 hold buffers in the tree stage; in leaf order it took 2, and the hold

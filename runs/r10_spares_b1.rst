@@ -67,23 +67,56 @@ B0's ECO on run 36 left three pins over 90 ps after three rounds, all on
 inserted as the port's buffer 39 um from the pin and kept from every repair,
 with the event counters' load on the same net. B0 may not resize a kept
 buffer, so run 37 gives an output that lacks a buffer a BUFx4f instead. B0's
-ECO then met every limit in one round.
+ECO then met every limit in one round, and the B1 ECO too.
 
-Layout run 38 is the release run's A0 layout. Its ``9_final.def`` has the
-same MD5 sum as run 37's (0fcd98a3...).
+The equivalence proof of run 37's routed netlist (``make equiv``) then failed:
+the netlists differed at an SRAM data pin 548 cycles into the witness, with
+``cmd_ready`` and ``cpl_valid`` among the suspects. The restitch had followed
+the path from ``scan_out[2]`` back to the old last flop and moved the input of
+the cell nearest that flop. Repair had built that path from an inverter tree
+that also fed functional loads, so they read the new last flop. Run 39 moves
+only the part of the path that feeds nothing else.
 
-=============================  ========  ========  ========
-Figure                         Run 36    Run 37    Run 38
-=============================  ========  ========  ========
-setup at SS                    +9.7 ps   +7.9 ps   +7.9 ps
-hold                           +12.1 ps  +12.9 ps  +12.9 ps
-global-route overflow          10        11        11
-router DRC                     0         0         0
-hold-buffer area               3.21%     3.21%     3.21%
-B0 ECO pins over 90 ps         3         0         0
-=============================  ========  ========  ========
+Run 38 is ``make signoff`` on a clean checkout of b85499a, which held run 37's
+flow (the same DEF). It was stopped after A0's crossings check failed:
 
-Spare census of run 38 (``make check-spares``): 80 groups, all complete,
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed
+     fail synchroniser/u_counters.u_handshake.ack: u_core_reset.rst to
+     u_ring.u_core_reset_sync.stage: stage 1 of 2 (u_ring.u_core_reset_sync.stage)
+     must feed one flip-flop of its own clock and nothing else, and feeds
+     scan_out[3], u_ring.u_core_reset_sync.q
+
+Chain 3 ended on that first stage. The flow's test for a first stage looked
+three cells into the D cone for a scan flop of the other clock, and missed
+both the reset synchronizer's flop, which has no scan twin, and the repair
+buffers on the reset net. After the tree it now looks eight cells deep and
+takes any register by its own clock. On run 39 sign-off's ``crossings`` and
+``equiv`` (``--only``) passed, ``make equiv`` proved the netlist equal to the
+RTL, and the scan shift simulation passed on all four chains.
+
+Layout run 40 is the release run's A0 layout, on a clean checkout of
+4de8929.
+
+=============================  ========  ========  ========  ========
+Figure                         Run 36    Run 37    Run 39    Run 40
+=============================  ========  ========  ========  ========
+setup at SS                    +9.7 ps   +7.9 ps   +9.9 ps   +9.9 ps
+hold                           +12.1 ps  +12.9 ps  +12.3 ps  +12.3 ps
+global-route overflow          10        11        26        26
+router DRC                     0         0         0         0
+hold-buffer area               3.21%     3.21%     3.34%     3.34%
+B0 ECO pins over 90 ps         3         0         0         0
+equivalence (``make equiv``)   not run   differs   proved
+=============================  ========  ========  ========  ========
+
+Run 40's ``9_final.def`` has the same MD5 sum as run 39's (93b12ac1...). The
+overflow moved from 11 to 26 tracks between runs 37 and 39 with the chain
+order alone, under the 30 tracks of layout run 31 that the pending list
+holds.
+
+Spare census of run 36 (``make check-spares``): 80 groups, all complete,
 tied, fixed and clocked from a clock port; 119.0 um2, 0.98% of the standard
 cells; the farthest site 16.6 um from a group (bank 2), against 30 um; both
 ``ring_clk`` groups within 15 um of the ring node. Every spare flop's clock
@@ -129,10 +162,11 @@ status gates toward the wire's driver; an AOI22 drives 34 um            6       
 status gates beside each register, bit 0 copied by an INVx2            0       +8.71 ps
 =====================================================================  ======  =========
 
-The last plan on run 37's B0 also left no miss (+7.91 ps at SS).
+The last plan left no miss on run 37's B0 (+7.91 ps at SS) and on run 39's
+(+9.88 ps).
 
-On run 37's B0 (the same as the release run's), the plan uses 62 cells in 20
-groups: 5 scan flops, 11 INVx1, 2 INVx2, 19 BUFx4f, 6 NAND2, 11 NOR2,
+On run 39's B0, which is the release run's layout, the plan uses 62 cells
+in 20 groups: 5 scan flops, 11 INVx1, 2 INVx2, 19 BUFx4f, 6 NAND2, 11 NOR2,
 3 AOI22, 2 OAI22 and 3 TIEHI. No XOR2 is used.
 
 =======  ================  ==================================================
@@ -162,23 +196,31 @@ g23      33, 137           lk1 status bits 1 and 2
 g02, g22 15, 96; 15, 137   repeaters of the force
 =======  ================  ==================================================
 
-The ECO touched 106 nets, all of which the router wired again; the changed
-layers are M1 to M7 and V1 to V6 (106 nets on M1 and M2, 91 on M3, 51 on M4,
-32 on M5, 23 on M6, 16 on M7). No cell was added, removed, moved or resized,
-the router left no DRC violation, and the ECO's antenna check found none.
+The ECO touched 106 nets, and the router wired 110 again (4 neighbours
+moved). The changed layers are M1 to M7 and V1 to V6 (106 nets on M1, 107
+on M2, 93 on M3, 56 on M4, 43 on M5, 26 on M6, 15 on M7). No cell was added,
+removed, moved or resized, the router left no DRC violation, and the ECO's
+antenna check found none.
+
+Sign-off's ``[frozen]`` table lists under ``layers`` the layers that must
+stay as they are (its example holds a layer's wires, vias and fill). With the
+changed layers listed there, the check failed each of them on a trial run,
+so B1's configuration lists the unchanged layers V0, V7, M8, V8 and M9, and
+the ECO's layer report names the changed ones.
 
 Timing before and after, the ECO's own figures in ps:
 
 =====================  ========  ========
 Figure                 B0        B1
 =====================  ========  ========
-func setup SS          +7.94     +7.91
-func hold FF           +7.87     +7.87
-scan_shift setup SS    +4582.5   +4581.9
-scan_shift hold FF     +7.87     +7.87
+func setup SS          +9.89     +9.88
+func hold FF           +7.33     +7.33
+scan_shift setup SS    +4587.5   +4587.3
+scan_shift hold FF     +7.33     +7.33
 limit misses           0         0
 =====================  ========  ========
 
-The worst hold through a new cell is 14.0 ps at FF, and the crossing from
-the CONTROL flop into the first synchronizer stage has 672 ps of slack
+The paths through the active bits' QN, which now also feed the spare NAND2s,
+into the lookup ports' skid registers keep 14.3 ps at SS. The worst hold through a new cell is 20.6 ps at FF, and the crossing
+from the CONTROL flop into the first synchronizer stage has 674 ps of slack
 against its 833 ps bound.

@@ -27,7 +27,9 @@ Run   Commit   Stage         WNS     TNS      Hold    Overflow  DRC  Area    Rec
 34    f8e15b3  detail route  +7.6    0        +14.9   10        0    n/a     Spare cells and revision B1
 36    798e521  detail route  +9.7    0        +12.1   10        0    n/a     Spare cells and revision B1
 37    798e521  detail route  +7.9    0        +12.9   11        0    n/a     Spare cells and revision B1
-38    b85499a  detail route  +7.9    0        +12.9   11        0    n/a     Release 1.1
+38    b85499a  detail route  +7.9    0        +12.9   11        0    n/a     Spare cells and revision B1
+39    4de8929  detail route  +9.9    0        +12.3   26        0    n/a     Spare cells and revision B1
+40    4de8929  detail route  +9.9    0        +12.3   26        0    n/a     Release 1.1
 ====  =======  ============  ======  =======  ======  ========  ===  ======  ==========================
 
 Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
@@ -64,12 +66,15 @@ branches and the mutant check at 26 of 30 and 20 of 20 (sign-off runs 03 and
 04). The outline is fixed at 211.464 um by 317.25 um. Later RTL changes need
 a reason from a report, a review or a failing test.
 
-Runs 32 to 38 put the spare cells into A0. Run 32 missed the hold-buffer
+Runs 32 to 40 put the spare cells into A0. Run 32 missed the hold-buffer
 limit (8.80% of cell area); runs 33 to 35 changed only the tree's rounds on
 run 32's placement (run 35 stopped in the tree stage with SRAMs short of
 their advance and is not in the table); run 36 stitches the chains again in
 clock-leaf order after the tree (3.21%), and run 37 gives output ports a
-BUFx4f where they lack a buffer, for B0's 90 ps. Runs 33 to 36 were built
-from working copies between commits, as the record says. Run 38 is the
-layout of ``make signoff`` on a clean checkout of b85499a for release 1.1,
-with the same DEF as run 37. Their record is Spare cells and revision B1.
+BUFx4f where they lack a buffer, for B0's 90 ps. Run 37's netlist failed the
+equivalence proof, and run 38 (``make signoff`` on a clean checkout of
+b85499a, the same DEF) failed sign-off's crossings check; run 39 mends both
+restitch faults. Runs 33 to 37 and 39 were built from working copies between
+commits, as the record says. Run 40 is the layout of ``make signoff`` on a
+clean checkout of 4de8929 for release 1.1, with the same DEF as run 39.
+Their record is Spare cells and revision B1.
