@@ -465,11 +465,11 @@ elsewhere where a limit or a slack misses. Sign-off keeps the logic, the
 ports, the pins, the pin order, the outline and the clock tree as they are
 in A0, so the abstract and the pin plan carry over, and the chip takes the
 B0 GDS, netlist, SPEF, Liberty and SDC views in place of A0's. On the
-release layout (layout run 31) the ECO touched 104 cells (0.11%: 44 slew
-buffers added, 60 cells resized, none moved) and added no hold buffer, and
-B0's whole sign-off (sign-off run 07) passed with 13.4 ps of setup at SS
-and 10.8 ps of hold at FF under the 10 ps uncertainty (record of release
-1.0).
+release 1.1 layout (layout run 40) the ECO touched 95 cells (0.10%: 40
+buffers added, 55 cells resized, none moved) and added no hold buffer, and
+B0's whole sign-off (sign-off run 11) passed with 10.4 ps of setup at SS
+and 7.3 ps of hold at FF under the 10 ps uncertainty (record Spare cells
+and revision B1).
 
 
 Spare Cells

@@ -224,3 +224,93 @@ The paths through the active bits' QN, which now also feed the spare NAND2s,
 into the lookup ports' skid registers keep 14.3 ps at SS. The worst hold through a new cell is 20.6 ps at FF, and the crossing
 from the CONTROL flop into the first synchronizer stage has 674 ps of slack
 against its 833 ps bound.
+
+Release 1.1: make signoff on a clean checkout
+---------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit
+4de8929 with an empty build folder, on eight sign-off jobs. It synthesized
+the RTL, built layout run 40, ran A0's whole sign-off (sign-off run 10) and
+the own checks, the B0 ECO with its sign-off (sign-off run 11) and checks,
+the B1 synthesis and ECO with its sign-off (sign-off run 12) and checks, and
+the hand-off views of all three. The release runs (``--release``) were not
+run.
+
+A0, sign-off run 10: SIGNOFF PASS, 28 checks passed; frozen, antenna,
+rebuilt, levels, faults and record were not applicable (record wrote 19
+figures). It took about an hour.
+
+.. code-block:: text
+
+   slack setup/func/SS  0.010759 ns (at least 0), cmd_data[20] to u_queue.gen_entry[6].word[20]$_SDFF_PP0_/D
+   slack hold/func/FF  0.012314 ns (at least 0), u_sweep.reads_done[7]$_SDFF_PP0_/QN to u_sweep.cursor[24]$_SDFFE_PP0P_/SI
+   clocks port_skew/func/SS/clk  0.020982 ns (at most 0.04165); 0 of 2491 port registers over
+   clocks slew/func/TT  31.434 ps (at most 60); 0 of 11479 pins over
+   electrical slew/func/SS  0 pins over; worst u_sweep.gen_slot[0].u_gate.u_icg/SE 0.1139 ns (at most 0.12)
+   ir drop/VDD  1.6174 % (at most 2.5), 11.3 mV at clkbuf_leaf_45_clk (124.146, 314.55)
+   ir drop/VSS  1.793 % (at most 2.5), 12.6 mV at clkbuf_leaf_45_clk (124.146, 314.28)
+   power total  193.1 mW on the run test=workload,seed=1, mode func, corner TT
+   lvs opens  0 of 93308 nets open
+   mutants all  90 % (at least 85), 27 of 30 caught
+   mutants control  100 % (at least 70), 20 of 20 caught
+
+No item or note of the run named a spare cell. The drc deck ran on 141 of the
+die's 704 windows. A0's own checks passed: hold-buffer area 3.34% in 4,931
+buffers, SLVT share 6.74% of 90,533 cells, SRAM clock advance 37.8 ps at FF,
+clock-path slew 73.6 ps at SS, the own drop 1.83% (VDD) and 2.07% (VSS), the
+spare census (0.99% of cell area, farthest site 16.6 um) and the spare
+clocks, the scan shift simulation on all four chains with both of its
+breaks caught, and every bad input of the own checks; the overflow (26
+tracks) is shown open as listed.
+
+B0, sign-off run 11: SIGNOFF PASS, 29 checks passed (frozen and
+touched_share included); antenna, rebuilt, levels, faults and record were
+not applicable (record wrote 20 figures). The ECO ran two rounds (one SE pin
+of a slot's clock gate at 90.57 ps after the first) and touched 95 cells, 40
+added and 55 resized, 0.10% of A0's 90,533; it added no hold buffer.
+
+.. code-block:: text
+
+   slack setup/func/SS  0.010436 ns (at least 0), cmd_data[20] to u_queue.gen_entry[6].word[20]$_SDFF_PP0_/D
+   slack hold/func/FF  0.007314 ns (at least 0), u_sweep.reads_done[7]$_SDFF_PP0_/QN to u_sweep.cursor[24]$_SDFFE_PP0P_/SI
+   electrical slew/func/SS  0 pins over; worst rebuffer40396/A 0.0871 ns (at most 0.09)
+   frozen logic  0 changes
+   frozen clock_tree  0 changes
+   goals touched_share  0.0010493 (at most 0.03)
+
+B0's own checks passed (95 cells touched, macros unchanged, hold-buffer area
+3.34%, clock-path slew 73.6 ps at SS, SLVT 6.79%, no pin between 90 and 120
+ps, two hold endpoints under 10 ps at FF and none negative), and ``make
+equiv-b0`` proved the B0 netlist equivalent to the RTL.
+
+B1, sign-off run 12: SIGNOFF PASS, 29 checks passed (frozen and goals included); antenna,
+rebuilt, levels, faults and record were not applicable. The B1 ECO on B0 gave the same DEF as on run
+39's B0 (62 spare cells in 20 groups, 106 nets touched, no cell changed, no
+router DRC, setup +9.88 ps and hold +7.33 ps in its own timing). The patched
+copy was synthesized to 55,608 cells with the five new registers kept by
+name. Sign-off's bench, coverage and mutants ran on the patched RTL and
+bench, its equivalence checks compared B1's netlist with that synthesis and
+the patched RTL, and its frozen check compared B1 with B0's routed DEF.
+
+.. code-block:: text
+
+   slack setup/func/SS  0.01 ns (at least 0), cmd_data[20] to u_queue.gen_entry[6].word[20]$_SDFF_PP0_/D
+   slack hold/func/FF  0.007314 ns (at least 0), u_sweep.reads_done[7]$_SDFF_PP0_/QN to u_sweep.cursor[24]$_SDFFE_PP0P_/SI
+   electrical slew/func/SS  0 pins over; worst spare_g59_nand1/A 0.08718 ns (at most 0.09)
+   frozen base_layers  0 changes
+   goals nets_rerouted  110 (at most 150)
+   coverage branches  99.606 % (at least 90), 253 of 254 covered
+   mutants all  90 % (at least 85), 27 of 30 caught
+   mutants control  100 % (at least 70), 20 of 20 caught
+
+Sign-off's ``cells_added`` figure for B1 reads 3 while ``base_layers`` found
+no change and the ECO's own check found every cell with its master and place.
+B1 connects three TIEHI cells that had no connection in B0, which matches
+the count, but how the figure counts them was not traced. No goal bounds
+that figure.
+
+B1's own checks passed: clock-path slew 73.7 ps at SS, SRAM advance 37.8 ps
+at FF, every net over the SRAMs under 90 ps, no router DRC or antenna
+violation, and every spare flop's clock free of clock gates. The release
+run went on to write the hand-off views; those of B1 had not finished when
+this record was written.

@@ -77,4 +77,6 @@ b85499a, the same DEF) failed sign-off's crossings check; run 39 mends both
 restitch faults. Runs 33 to 37 and 39 were built from working copies between
 commits, as the record says. Run 40 is the layout of ``make signoff`` on a
 clean checkout of 4de8929 for release 1.1, with the same DEF as run 39.
-Their record is Spare cells and revision B1.
+Their record is Spare cells and revision B1. Sign-off runs 10 (A0), 11 (B0) and 12 (B1)
+judged run 40 and the ECOs on it, all SIGNOFF PASS, and ``signoff.csv`` holds
+their figures.
