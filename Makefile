@@ -162,7 +162,7 @@ signoff-b0: b0
 	  $(MAKE) b0-checks equiv-b0 || status=1; \
 	  exit $$status
 
-OWN_CHECKS += b0-limits b0-checks-bad check-lef-pins-bad
+OWN_CHECKS += b0-limits b0-checks-bad check-lef-pins-bad check-views-bad
 
 .PHONY: b0-limits b0-limits-bad b0-check b0-check-measures b0-check-flow b0-checks b0-checks-bad signoff-b0
 

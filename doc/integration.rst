@@ -418,16 +418,39 @@ Estimates in the views
 - The SRAM has a typical-only timing model. Every corner uses it with a
   derate of 10% each way, so the arcs through the SRAMs are estimates at
   every corner.
-- The clock-to-output arcs are written without the SDC's 5% derates on
-  cells and nets, while the setup, hold and clock-tree arcs include them.
-  The output arcs are therefore about 5% optimistic, late and early, and
-  the chip adds the derate to them.
+- Every arc carries the block's own derates (5% on cells and nets, late
+  and early; 10% on the SRAMs). The router writes the setup and hold arcs
+  with them and the clock-to-output and clock-tree arcs without, so those
+  are scaled afterwards by the derate (``scripts/derate_view.py``): every
+  cell and net on them, clock tree included, carries the same 5%. The
+  early arcs are the groups with an ``sdf_cond``. Transitions are not
+  derated. The chip adds no derate of its own to the views' arcs.
 - One SPEF serves SS, TT and FF, because the platform's extraction rules
   hold one process model. Sign-off also extracts with a single set.
 - ``scan_en`` has no arcs, because the function mode holds it low. The
   inputs that drive only their port buffer, which are the unused bits of
   ``lkN_req_iova``, ``wf_iova`` and ``cmd_data``, have none either.
-- The views have not been compared with sign-off's timing of the block.
+- Each view is compared with the router's timing of the routed block at
+  the same corner (``make check-views``, run by ``make handoff``): every
+  port's setup and hold, latest and earliest clock-to-output, and the
+  latest and earliest clock arrival at the registers, at ideal port
+  transitions and the SDC's 4 fF output load plus the pin's own
+  capacitance, within 3 ps. On layout run 40's A0 the clock-to-output arcs
+  came within 1.6 ps and the clock-tree arcs within 0.01 ps at every
+  corner; the views as the router wrote them missed by up to 46 ps
+  (``make check-views-raw`` must see that fail).
+- Hold arcs of some address inputs are optimistic: on layout run 40's A0,
+  50 of 1,032 hold arcs by up to 13.1 ps at SS, 38 by up to 8.0 ps at TT
+  and 24 by up to 6.2 ps at FF, all on ``lk0_req_iova``, ``lk1_req_iova``
+  and ``wf_iova`` bits. Their earliest paths run through a full adder's arc
+  from its CON output to its SN output, which the model writer does not
+  follow. The chip should add 14 ps of hold margin at those inputs, or time
+  their hold flat with the routed netlist and SPEF; ``check_views_*.txt``
+  in ``handoff_work`` lists each arc with its difference. Three
+  ``ring_in_data`` setup arcs are 4.0 to 4.5 ps pessimistic at SS. Both
+  stand open in ``signoff/pending``.
+- The resets ``rst_n`` and ``ring_rst_n`` are timed in the block under a
+  maximum delay from an unclocked port, so their arcs are not compared.
 
 
 B0 Stepping
