@@ -39,6 +39,7 @@ HANDOFF_VIEWS = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).sp
 
 handoff: $(HANDOFF_VIEWS)
 	@python3 scripts/check_lef_pins.py --lef $(VIEW_BASE).lef --order $(PIN_ORDER)
+	@$(MAKE) --no-print-directory check-views check-views-raw LAYOUT=$(LAYOUT) STEPPING=$(STEPPING)
 	@echo "handoff: $(STEPPING) views of $(LAYOUT) in $(HANDOFF_DIR)"
 	@cd $(HANDOFF_DIR) && du -h --apparent-size $(notdir $(HANDOFF_VIEWS))
 
@@ -54,7 +55,8 @@ define views_run
 	@rm -f $(4)
 	@echo "handoff: $(2)"
 	@start=$$SECONDS; \
-	  RESULTS_DIR=$(LAYOUT) VIEWS_DIR=$(HANDOFF_DIR) VIEW=$(1) NUM_CORES=$(VIEWS_THREADS) $(3) \
+	  RESULTS_DIR=$(LAYOUT) VIEWS_DIR=$(HANDOFF_DIR) VIEWS_WORK=$(HANDOFF_WORK) VIEW=$(1) \
+	  NUM_CORES=$(VIEWS_THREADS) $(3) \
 	  $(PNR_ROUTER) -exit flow/views.tcl > $(HANDOFF_LOGS)/$(2).log 2>&1 \
 	  || { tail -25 $(HANDOFF_LOGS)/$(2).log; exit 1; }; \
 	  for file in $(4); do \
@@ -96,9 +98,67 @@ $(HANDOFF_SDC_COPY)/copied: $(HANDOFF_CONSTRAINTS) tools/views.mk
 	@echo "handoff: constraints copied without $$(cat $(HANDOFF_CONSTRAINTS) | grep -c '^[[:space:]]*set_driving_cell') set_driving_cell lines"
 	@touch $@
 
-# Only the corner's own libraries are loaded in each session.
-$(VIEW_BASE)_%.lib: $(VIEW_BASE).spef $(HANDOFF_SDC_COPY)/copied flow/views.tcl
-	$(call views_run,timing,timing_$*,VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_WORK)/$(HANDOFF_SDC_DIR)/func.sdc,$@)
+# Only the corner's own libraries are loaded in each session. laypnr 0.25.0's
+# write_timing_model derates the setup and hold arcs but writes the clock-to-output and
+# clock-tree arcs from underated delays; scripts/derate_view.py scales those by the
+# constraints' derates, and check_views.py compares every port arc of the result with the
+# block's own timing in a session of the same corner (the reference).
+VIEW_DERATE_SDC := constraints/almandine_iotlb.sdc
+VIEW_RAW = $(HANDOFF_WORK)/$(DESIGN_NAME)_$(1).raw.lib
+VIEW_REFERENCE = $(HANDOFF_WORK)/reference_$(1).json
+VIEW_CHECK = $(HANDOFF_WORK)/check_views_$(1).txt
+
+$(HANDOFF_WORK)/$(DESIGN_NAME)_%.raw.lib: $(VIEW_BASE).spef $(HANDOFF_SDC_COPY)/copied flow/views.tcl
+	$(call views_run,timing,timing_$*,VIEW_CORNER=$* VIEW_LIB=$@ VIEW_SDC=$(HANDOFF_WORK)/$(HANDOFF_SDC_DIR)/func.sdc,$@)
+
+$(HANDOFF_WORK)/reference_%.json: $(VIEW_BASE).spef $(HANDOFF_SDC_COPY)/copied flow/views.tcl
+	$(call views_run,reference,reference_$*,VIEW_CORNER=$* VIEW_JSON=$@ VIEW_SDC=$(HANDOFF_WORK)/$(HANDOFF_SDC_DIR)/func.sdc,$@)
+
+$(VIEW_BASE)_%.lib: $(HANDOFF_WORK)/$(DESIGN_NAME)_%.raw.lib scripts/derate_view.py scripts/liberty.py $(VIEW_DERATE_SDC)
+	python3 scripts/derate_view.py --raw $< --sdc $(VIEW_DERATE_SDC) --out $@
+
+# Every view against the block's own timing; the view as the router wrote it must fail
+# the same check on its clock-to-output and clock-tree arcs.
+.PHONY: check-views check-views-raw check-views-bad
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib $(call VIEW_REFERENCE,$(corner)))
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/check_views.py --lib $(VIEW_BASE)_$$corner.lib --reference $(HANDOFF_WORK)/reference_$$corner.json \
+	    --sdc $(VIEW_DERATE_SDC) --pending signoff/pending > $(HANDOFF_WORK)/check_views_$$corner.txt 2>&1 || status=1; \
+	  grep -v '^open [^ ]\|^FAIL \|^note \|^\.\.\. and' $(HANDOFF_WORK)/check_views_$$corner.txt; \
+	  grep '^FAIL ' $(HANDOFF_WORK)/check_views_$$corner.txt | head -10; \
+	done; exit $$status
+
+check-views-raw: $(foreach corner,$(VIEW_CORNERS),$(call VIEW_RAW,$(corner)) $(call VIEW_REFERENCE,$(corner)))
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(HANDOFF_WORK)/check_views_raw_$$corner.txt; \
+	  python3 scripts/check_views.py --lib $(HANDOFF_WORK)/$(DESIGN_NAME)_$$corner.raw.lib \
+	    --reference $(HANDOFF_WORK)/reference_$$corner.json --sdc $(VIEW_DERATE_SDC) --pending /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  [ $$status = 1 ] || { cat $$log; echo "check-views-raw: the underated $$corner view gave status $$status, not 1"; exit 1; }; \
+	  for kind in late early tree_late tree_early; do \
+	    grep -q "^FAIL .* $$kind " $$log || { cat $$log; echo "check-views-raw: no $$kind arc of the underated $$corner view failed"; exit 1; }; \
+	  done; \
+	  echo "check-views-raw: the underated $$corner view fails: $$(grep '^check_views: [0-9]* failures' $$log)"; \
+	done
+
+# Small views with a known fault each, from tests/cases/views_bad: README.rst there says
+# what each holds. good must pass; every other case must fail with the line named.
+VIEWS_BAD := tests/cases/views_bad
+check-views-bad:
+	@for expect in $(VIEWS_BAD)/*.expect; do \
+	  case=$${expect%.expect}; name=$$(basename $$case); \
+	  want=$$(sed -n '1s/^exit \([0-2]\)$$/\1/p' $$expect); \
+	  [ -n "$$want" ] || { echo "$$name: no exit status on the first line of $$expect"; exit 1; }; \
+	  reference=$$case.json; [ -f $$reference ] || reference=$(VIEWS_BAD)/reference.json; \
+	  pending=$$case.pending; [ -f $$pending ] || pending=/dev/null; \
+	  output=$$(python3 scripts/check_views.py --lib $$case.lib --reference $$reference \
+	    --sdc $(VIEWS_BAD)/load.sdc --pending $$pending 2>&1); status=$$?; \
+	  if [ $$status -ne $$want ]; then echo "$$output"; echo "$$name: exit $$status, not $$want"; exit 1; fi; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" <<< "$$output" || { echo "$$output"; echo "$$name: missing '$$line'"; exit 1; }; \
+	  done < <(tail -n +2 $$expect); \
+	  echo "$$name: exit $$status as expected"; \
+	done
 
 # CONSTRAINTS BY MODE
 $(VIEW_BASE)_%.sdc: $(VIEW_BASE).spef $(HANDOFF_CONSTRAINTS) flow/views.tcl
@@ -137,7 +197,8 @@ How they were made
 
 - Each timing view comes from a router session of its own, with only that corner's
   libraries loaded, the extracted wires and the function mode's constraints with
-  clocks propagated. The constraints were a copy without set_driving_cell, so that the
+  clocks propagated, and the block's own timing for the comparison from another such
+  session. The constraints were a copy without set_driving_cell, so that the
   clock port's driver is not counted into every arc. The SDC files keep the drivers.
 - The SDC files are the mode constraints as the router read them behind the clock tree.
   Port budgets refer to the register nearest the mean clock arrival at SS and FF, as in
@@ -150,12 +211,24 @@ Estimates and limits
 
 - The SRAM has a typical view only. Every view uses it, with the SDC's derate of 10%
   either way, so arcs through the SRAMs are estimates at every corner.
-- The router writes the clock-to-output arcs without the SDC's derates (5% on cells and
-  nets), while the setup, hold and clock-tree arcs include them. The output arcs are
-  therefore about 5% optimistic, late and early.
+- Every arc carries the block's derates (5% on cells and nets, late and early). The
+  router writes the setup and hold arcs with them, and the clock-to-output and
+  clock-tree arcs without; scripts/derate_view.py scales those by the derates, since
+  every cell and net on them has the same one. Transitions are not derated.
+- Each view was compared with the router's timing of the routed block at the same
+  corner (make check-views): every port arc at ideal port transitions and the SDC's
+  output load. The results are check_views_ss.txt, _tt.txt and _ff.txt in
+  handoff_work. Arcs over the 3 ps tolerance are listed there; the ones that the
+  project holds open are named in signoff/pending (view_hold_arcs, view_setup_arcs).
+- The hold arcs of some lookup and walker-fill address inputs are optimistic, by up
+  to 13 ps at SS on the A0 layout: their earliest paths run through a full adder's
+  arc from its CON output to its SN output, which the model writer does not follow.
+  Time those inputs' hold with the listed differences added, or flat with the
+  netlist and SPEF.
+- The resets (rst_n, ring_rst_n) are timed in the block under a maximum delay from an
+  unclocked port; their arcs in the views are not compared.
 - scan_en has no arcs, because the function mode holds it low. Inputs that drive only
   their port buffer have none either.
-- The views have not been compared with sign-off's timing of the block.
 endef
 
 $(HANDOFF_DIR)/README.rst: export HANDOFF_TEXT = $(HANDOFF_README)
