@@ -4,10 +4,11 @@ Almandine-IOTLB Design Review
 
 Rows 1 to 11 come from the first review of the plan, rows 12 to 15 from a
 second review, rows 16 to 21 from the design decisions and the writing
-of the Design and Interface Specifications, and rows 22 to 26 from the review
-of the power-grid revision after sign-off run 04, and rows 27 to 30 from the
-review of the spare cells and revision B1. In the last column, every test or run
-column has passed unless the row says "open", in which case the reason
+of the Design and Interface Specifications, rows 22 to 26 from the review
+of the power-grid revision after sign-off run 04, rows 27 to 30 from the
+review of the spare cells and revision B1, and row 31 from the review of
+release 1.1. In the last column, every test or run has passed unless the
+row says "open", in which case the reason
 follows.
 
 .. list-table::
@@ -288,3 +289,18 @@ follows.
        because its bit 0 is clear.
      - B1 bench run ``+test=sweep`` (12 non-canonical lookups during a sweep
        with the bit set, counter 3 up by 12)
+   * - 31
+     - The timing views' clock-to-output arcs lack the block's 5% derates,
+       about 30 ps optimistic at SS, so a chip timed against them misses
+       setup and hold that the block's own timing shows.
+     - high
+     - The views' clock-to-output and clock-tree arcs are scaled by the
+       constraints' derates after the router writes them, and each view is
+       compared with the block's own timing of the same paths within 3 ps.
+       Open: hold arcs of up to 50 address inputs stay up to 13.1 ps
+       optimistic (a full adder's CON to SN arc that the model writer does
+       not follow), listed in ``signoff/pending`` and in the Integration
+       Notes, section Estimates in the views.
+     - own checks ``check-views`` (every view of A0, B0 and B1),
+       ``check-views-raw`` (the underated views must fail) and
+       ``check-views-bad``

@@ -4,33 +4,36 @@ Runs
 One row a layout run that decided something. Slack is the layout flow's own
 figure at the slow corner (setup) and the worst of the slow and fast corners
 (hold), in ps; overflow is global-route overflow in tracks after repair; area is
-the design area with the SRAMs in um2. Sign-off's figures stand in the records.
+the design area with the SRAMs in um2, and util the utilization that the flow's
+final area report gives with it. Every run from 39 on gives both; the folders
+that held the reports of runs 30 to 38 were reused by later runs, so their area
+is not known. Sign-off's figures stand in the records.
 
-====  =======  ============  ======  =======  ======  ========  ===  ======  ==========================
-Run   Commit   Stage         WNS     TNS      Hold    Overflow  DRC  Area    Record (title)
-====  =======  ============  ======  =======  ======  ========  ===  ======  ==========================
-01    7840638  synthesis     -23.5   -158     n/a     n/a       n/a  41,224  Run 01: trial synthesis
-02    5352429  placement     -39.0   -550     -10.2   n/a       n/a  44,695  Run 02: first layout
-02    5352429  detail route  (+19.9) 0        (-16.2) 106       0    45,312  Run 02: first layout
-03    d461401  placement     +32.8   0        -8.6    n/a       n/a  n/a     Run 02: first layout
-03    d461401  detail route  -13.8   -28.7    +14.8   143       0    45,524  Run 02: first layout
-09    f4a59b7  detail route  +42.7   0        +13.1   243       0    n/a     Runs 04 to 11: clock tree
-19    eaa88ed  detail route  +10.0   0        +15.6   233       0    n/a     Runs 04 to 11: clock tree
-21    1895ede  detail route  +9.3    0        +12.7   107       0    n/a     Power grid rework
-22    1895ede  detail route  +10.3   0        +13.1   440       0    n/a     Power grid rework
-25    a2d7050  detail route  +9.0    0        +12.2   38        0    n/a     Power grid rework
-26    a2d7050  detail route  +9.6    0        +13.8   20        0    n/a     Power grid rework
-30    d238ed0  detail route  +10.5   0        +14.5   30        0    n/a     Power grid rework
-31    6446e07  detail route  +10.5   0        +14.5   30        0    n/a     Release 1.0
-32    f8e15b3  detail route  +9.0    0        +14.6   9         0    n/a     Spare cells and revision B1
-33    f8e15b3  detail route  +8.5    0        +12.6   9         0    n/a     Spare cells and revision B1
-34    f8e15b3  detail route  +7.6    0        +14.9   10        0    n/a     Spare cells and revision B1
-36    798e521  detail route  +9.7    0        +12.1   10        0    n/a     Spare cells and revision B1
-37    798e521  detail route  +7.9    0        +12.9   11        0    n/a     Spare cells and revision B1
-38    b85499a  detail route  +7.9    0        +12.9   11        0    n/a     Spare cells and revision B1
-39    4de8929  detail route  +9.9    0        +12.3   26        0    n/a     Spare cells and revision B1
-40    4de8929  detail route  +9.9    0        +12.3   26        0    n/a     Release 1.1
-====  =======  ============  ======  =======  ======  ========  ===  ======  ==========================
+====  =======  ============  =======  =======  =======  ========  ===  ======  =====  ==========================
+Run   Commit   Stage         WNS      TNS      Hold     Overflow  DRC  Area    Util   Record (title)
+====  =======  ============  =======  =======  =======  ========  ===  ======  =====  ==========================
+01    7840638  synthesis     -23.5    -158     n/a      n/a       n/a  41,224  n/a    Run 01: trial synthesis
+02    5352429  placement     -39.0    -550     -10.2    n/a       n/a  44,695  n/a    Run 02: first layout
+02    5352429  detail route  (+19.9)  0        (-16.2)  106       0    45,312  n/a    Run 02: first layout
+03    d461401  placement     +32.8    0        -8.6     n/a       n/a  n/a     n/a    Run 02: first layout
+03    d461401  detail route  -13.8    -28.7    +14.8    143       0    45,524  n/a    Run 02: first layout
+09    f4a59b7  detail route  +42.7    0        +13.1    243       0    n/a     n/a    Runs 04 to 11: clock tree
+19    eaa88ed  detail route  +10.0    0        +15.6    233       0    n/a     n/a    Runs 04 to 11: clock tree
+21    1895ede  detail route  +9.3     0        +12.7    107       0    n/a     n/a    Power grid rework
+22    1895ede  detail route  +10.3    0        +13.1    440       0    n/a     n/a    Power grid rework
+25    a2d7050  detail route  +9.0     0        +12.2    38        0    n/a     n/a    Power grid rework
+26    a2d7050  detail route  +9.6     0        +13.8    20        0    n/a     n/a    Power grid rework
+30    d238ed0  detail route  +10.5    0        +14.5    30        0    n/a     n/a    Power grid rework
+31    6446e07  detail route  +10.5    0        +14.5    30        0    n/a     n/a    Release 1.0
+32    f8e15b3  detail route  +9.0     0        +14.6    9         0    n/a     n/a    Spare cells and revision B1
+33    f8e15b3  detail route  +8.5     0        +12.6    9         0    n/a     n/a    Spare cells and revision B1
+34    f8e15b3  detail route  +7.6     0        +14.9    10        0    n/a     n/a    Spare cells and revision B1
+36    798e521  detail route  +9.7     0        +12.1    10        0    n/a     n/a    Spare cells and revision B1
+37    798e521  detail route  +7.9     0        +12.9    11        0    n/a     n/a    Spare cells and revision B1
+38    b85499a  detail route  +7.9     0        +12.9    11        0    n/a     n/a    Spare cells and revision B1
+39    4de8929  detail route  +9.9     0        +12.3    26        0    45,737  71%    Spare cells and revision B1
+40    4de8929  detail route  +9.9     0        +12.3    26        0    45,737  71%    Release 1.1
+====  =======  ============  =======  =======  =======  ========  ===  ======  =====  ==========================
 
 Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
 drop per rail is in their record: sign-off read 2.22% (VDD) and 2.23% (VSS) on
