@@ -80,6 +80,14 @@ an ECO's own figure, "own" the project's own checks in the same run.
   - Global-route overflow: 26 tracks at the top channel mouths (11 on
     layout run 37, 30 on run 31) after three attempts. Detailed routing
     starts with that overflow and ends clean.
+  - Timing views, hold arcs (`view_hold_arcs`): on layout run 40's A0, 50 of
+    1,032 hold arcs are below the block's own hold requirement by up to
+    13.1 ps at SS (38 by up to 8.0 ps at TT, 24 by up to 6.2 ps at FF), all
+    on `lk0_req_iova`, `lk1_req_iova` and `wf_iova` bits, whose earliest
+    paths run through a full adder's CON to SN arc that the router's model
+    writer does not follow. The Integration Notes give the margin to add.
+  - Timing views, setup arcs (`view_setup_arcs`): three `ring_in_data`
+    setup arcs 4.0 to 4.5 ps pessimistic at SS, over the 3 ps tolerance.
 - Weaknesses, not failing a check:
   - Mutants 1, 19 and 30 survive in A0 and B1 (1 and 30 equivalent, 19
     equivalent under the 16 ns reset minimum); no mutant of the draw fell in
@@ -91,9 +99,13 @@ an ECO's own figure, "own" the project's own checks in the same run.
   - Sign-off's drc deck ran on 141 of the die's 704 windows.
   - The own drop analysis does not model clock gating, so it reads above
     sign-off (1.83% and 2.07% against 1.62% and 1.79%).
-  - The timing views' clock-to-output arcs are written without the SDC's 5%
-    derates, and the SRAM views are typical only (Integration Notes,
-    section Estimates in the views).
+  - The SRAM views are typical only, so the views' arcs through the SRAMs
+    are estimates (Integration Notes, section Estimates in the views). The
+    views' clock-to-output and clock-tree arcs now carry the block's
+    derates and are compared with the block's own timing (`make
+    check-views`, run by each `make handoff`); with `view_hold_arcs`
+    listed, a hold difference of any size shows as open, not failed, so
+    each check file must be read for its figures.
   - The B1 ECO's plan finds the nets it reads by the cells around named
     registers and stops if they differ; it fits B0 as built from this
     commit, not an arbitrary B0.
