@@ -33,6 +33,8 @@ Run   Commit   Stage         WNS      TNS      Hold     Overflow  DRC  Area    U
 38    b85499a  detail route  +7.9     0        +12.9    11        0    n/a     n/a    Spare cells and revision B1
 39    4de8929  detail route  +9.9     0        +12.3    26        0    45,737  71%    Spare cells and revision B1
 40    4de8929  detail route  +9.9     0        +12.3    26        0    45,737  71%    Release 1.1
+41    e87e450  detail route  +9.9     0        +12.3    26        0    45,737  71%    Release 1.1: views and release runs
+42    ecda6ee  detail route  +9.9     0        +12.3    26        0    45,737  71%    Release 1.1: views and release runs
 ====  =======  ============  =======  =======  =======  ========  ===  ======  =====  ==========================
 
 Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
@@ -83,3 +85,11 @@ clean checkout of 4de8929 for release 1.1, with the same DEF as run 39.
 Their record is Spare cells and revision B1. Sign-off runs 10 (A0), 11 (B0) and 12 (B1)
 judged run 40 and the ECOs on it, all SIGNOFF PASS, and ``signoff.csv`` holds
 their figures.
+
+Runs 41 and 42 are the layouts of ``make signoff SIGNOFF_ARGS=--release`` on
+clean checkouts of e87e450 and ecda6ee, which change the views and checks and
+no layout input; both have the DEF of runs 39 and 40 (MD5 93b12ac1...). Run
+41's make stopped at the B0 ECO when the disk filled. Sign-off runs 14 (A0,
+on run 41) and 15, 16 and 17 (A0, B0 and B1, on run 42) are release runs.
+Their record is Release 1.1: timing views with the block's derates, and the
+release runs.

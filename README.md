@@ -14,15 +14,22 @@ counters sit on a register ring with its own clock. The block is one flat level
 **Release 1.1.** A0 now carries 80 spare-cell groups, and revision B1 is
 made from B0's routed layout by metal only: CONTROL bit 1 (`sweep_miss`)
 turns HIT, WALK_S1 and WALK_S2 into MISS while a sweep slot is active
-(Interface Specification, section Sweep Miss). `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit 4de8929 built A0
-(layout run 40), B0 (the B0 ECO on it) and B1 (the B1 ECO on B0) to GDS.
-Sign-off gave **SIGNOFF PASS for A0** (`almandine_iotlb`, sign-off run 10),
-**SIGNOFF PASS for B0** (`almandine_iotlb_b0`, sign-off run 11) and **SIGNOFF PASS for B1** (`almandine_iotlb_b1`, sign-off run 12); the own checks
-passed with the items below listed as open. The figures below come from
-that run (run record Spare cells and revision B1, in `runs/`). The release
-runs (`--release`) were not run for 1.1. Release 1.0 is commit f41c54a
-(sign-off runs 06 to 09).
+(Interface Specification, section Sweep Miss). The release is commit
+ecda6ee: `make signoff SIGNOFF_ARGS=--release` on a clean checkout of it
+built A0 (layout run 42), B0 (the B0 ECO on it) and B1 (the B1 ECO on B0) to
+GDS, and ran each revision's whole sign-off as a release run, which also
+judges the figures against those recorded in `runs/signoff.csv`. It gave
+**SIGNOFF PASS for A0** (`almandine_iotlb`, sign-off run 15), **SIGNOFF PASS
+for B0** (`almandine_iotlb_b0`, sign-off run 16) and **SIGNOFF PASS for B1**
+(`almandine_iotlb_b1`, sign-off run 17), each with `--release` and nothing
+open, and the own checks passed with the items below listed as open. The
+figures in `runs/signoff.csv` were recorded by sign-off runs 10, 11 and 12
+(`make signoff SIGNOFF_ARGS=--record` on a clean checkout of 4de8929), whose
+layout has the same DEF as layout run 42; runs 15 to 17 matched every one of
+them and gave the same slack, slew, drop and power. Run records: Spare cells
+and revision B1, and Release 1.1: timing views with the block's derates, and
+the release runs (in `runs/`). Release 1.0 is commit f41c54a (sign-off runs
+06 to 09).
 
 ## RTL freeze
 
@@ -36,12 +43,14 @@ frozen RTL and bench stay as they are.
 
 ## Targets and results
 
-A0 is sign-off run 10 on layout run 40, B0 sign-off run 11 on the B0 ECO of
-it, and B1 sign-off run 12 on the B1 ECO of B0, all from one `make signoff`
-on a clean checkout of commit 4de8929. "Flow" marks the layout flow's or
-an ECO's own figure, "own" the project's own checks in the same run.
+A0 is sign-off run 15 on layout run 42, B0 sign-off run 16 on the B0 ECO of
+it, and B1 sign-off run 17 on the B1 ECO of B0, all release runs from one
+`make signoff` on a clean checkout of commit ecda6ee. Sign-off runs 10, 11
+and 12 (commit 4de8929, layout run 40, the same DEF) gave the same figures.
+"Flow" marks the layout flow's or an ECO's own figure, "own" the project's
+own checks in the same run.
 
-| Target | Specification | A0 (sign-off run 10) | B0 (sign-off run 11) | B1 (sign-off run 12) |
+| Target | Specification | A0 (sign-off run 15) | B0 (sign-off run 16) | B1 (sign-off run 17) |
 |---|---|---|---|---|
 | Core clock | 833 ps (1.2 GHz), setup at SS | +10.8 ps (`cmd_data[20]` into the command queue); flow +9.9 ps | +10.4 ps; flow +9.9 ps | +10.0 ps; flow +9.9 ps |
 | Hold | A0 5 ps, B0 and B1 10 ps uncertainty | +12.3 ps at FF | +7.3 ps at FF | +7.3 ps at FF |
@@ -72,10 +81,13 @@ an ECO's own figure, "own" the project's own checks in the same run.
 
 - Closed: RTL, testbench, coverage, mutants, models and the epoch proof;
   the power grid; spare cells in the A0 base with their census and clock
-  checks; A0, B0 and B1 through one whole `make signoff` from a clean checkout, all three SIGNOFF PASS; the B0 ECO with its own checks; the B1
-  patch, bench, ECO and its frozen check; the hand-off views of all three
-  revisions (`make handoff`, `make handoff-b0`, `make handoff-b1`) and the
-  pin check of their abstracts.
+  checks; A0, B0 and B1 through one whole `make signoff` from a clean
+  checkout with release runs, all three SIGNOFF PASS; the B0 ECO with its
+  own checks; the B1 patch, bench, ECO and its frozen check; the hand-off
+  views of all three revisions (`make handoff`, `make handoff-b0`, `make
+  handoff-b1`), the pin check of their abstracts, and the views' derates,
+  compared with the block's own timing at each corner (clock-to-output
+  arcs within 1.6 ps, clock-tree arcs within 0.01 ps).
 - Open, in `signoff/pending`:
   - Global-route overflow: 26 tracks at the top channel mouths (11 on
     layout run 37, 30 on run 31) after three attempts. Detailed routing
@@ -139,10 +151,13 @@ bench runs in the simulator), `make model` (protocol models, outside CI),
 `make formal` (the epoch proof).
 
 A release is `make signoff SIGNOFF_ARGS=--record` on a clean checkout, the
-figures it writes to `runs/signoff.csv` committed, then `signoff run
-signoff/almandine_iotlb.toml --release`, `signoff run
+figures it writes to `runs/signoff.csv` committed, then the release runs:
+`signoff run signoff/almandine_iotlb.toml --release`, `signoff run
 signoff/almandine_iotlb_b0.toml -D b0=build/b0 --release` and `signoff run
-signoff/almandine_iotlb_b1.toml -D b1=build/b1 --release` on the same build.
+signoff/almandine_iotlb_b1.toml -D b1=build/b1 --release` on the same
+build, or, where no layout input changed since the recorded run, `make
+signoff SIGNOFF_ARGS=--release` on a clean checkout, whose sign-off runs are
+release runs (release 1.1).
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD, KLayout, Verilator, Yosys, SymbiYosys with Z3, and the
