@@ -1,12 +1,3 @@
-# STEPPING
-# B0 raises the hold uncertainty to 10 ps and lowers the transition limit to 90 ps.
-# Its constraints set stepping to B0 and then read these.
-if {![info exists stepping]} {
-    set stepping A0
-}
-set hold_uncertainty [dict get {A0 5 B0 10} $stepping]
-set transition_limit [dict get {A0 120 B0 90} $stepping]
-
 # CLOCKS
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

@@ -1,3 +1,8 @@
+# REVISION
+# A revision's own settings (config_REVISION.mk) are read first and win over these.
+export REVISION ?= A0
+include $(wildcard flow/config_$(REVISION).mk)
+
 # FLOORPLAN AND PINS
 export DESIGN_NAME ?= almandine_iotlb
 export SYNTH_NETLIST_FILES ?= build/synth/almandine_iotlb.v
@@ -45,6 +50,8 @@ export SRAM_CLOCK_REQUEST ?= 65
 export SRAM_CLOCK_ADVANCE_FAST ?= 30
 export SRAM_CLOCK_ADVANCE_MAX ?= 90
 export SRAM_CLOCK_GAIN ?= 1.2
+# Slot copies clocked early, in ps; 0 leaves them to the tree.
+export SLOT_COPY_CLOCK_REQUEST ?= 0
 export HOLD_SLACK_MARGIN ?= 10
 
 # The second detailed route moves wires that the repair on extracted wires has timed,

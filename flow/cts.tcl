@@ -20,6 +20,21 @@ foreach pin $srams {
 foreach pin $port_pins {
   set pin_of_name([get_full_name $pin]) $pin
 }
+
+# The bank's slot copies start the slot side of the e2 to e3 paths, which the SRAM
+# advance does not help, so a revision may ask for them early too (ps; 0 asks nothing).
+if {$::env(SLOT_COPY_CLOCK_REQUEST) != 0} {
+  set slot_copies 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^u_bank\d[.](g_slot|slot_active|epoch_copy)} [$inst getName]]} continue
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set pin [pin_of $inst CLK]
+    set request([get_full_name $pin]) [expr {-$::env(SLOT_COPY_CLOCK_REQUEST)}]
+    set pin_of_name([get_full_name $pin]) $pin
+    incr slot_copies
+  }
+  puts "slot clock: $slot_copies slot copies asked $::env(SLOT_COPY_CLOCK_REQUEST) ps early"
+}
 for {set round 0} {$round < 3} {incr round} {
   set requested {}
   foreach key [array names request] {

@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--json", required=True)
     parser.add_argument("--vars", required=True, help="Tcl array of the same figures, for the grid")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--core-width", type=float,
+                        help="a frozen core width in um, which then sets the outline in place of the cell area")
     args = parser.parse_args()
 
     with open(args.facts) as handle:
@@ -83,6 +85,10 @@ def main():
     cell_area = facts["cell_area"]
 
     core_area, width_for_area, core_width, core_height = outline(cell_area, macro_area, stack_width)
+    # A later revision drops into the frozen outline, however large its cells are.
+    if args.core_width:
+        core_width = args.core_width
+        core_height = snap_up(ASPECT * (core_width + 2 * MARGIN) - 2 * MARGIN, ROW_HEIGHT)
     die_width = core_width + 2 * MARGIN
     die_height = core_height + 2 * MARGIN
     channel = (core_width - 2 * BANKS * stack_width) / BANKS
@@ -146,6 +152,8 @@ def main():
         out.write(f"SRAM area ({len(macros)} macros)        {macro_area:10.1f} um2\n")
         out.write(f"core area at {UTILIZATION:.0%}              {core_area:10.1f} um2\n")
         out.write(f"core width for that area     {width_for_area:10.2f} um\n")
+        if args.core_width:
+            out.write(f"core width frozen at         {args.core_width:10.3f} um\n")
         out.write(f"core                         {core_width:.3f} x {core_height:.3f} um\n")
         out.write(f"die                          {die_width:.3f} x {die_height:.3f} um, "
                   f"ratio {die_height / die_width:.3f}\n")

@@ -27,7 +27,11 @@ puts $facts "{\"cell_area\": $cell_area, \"macros\": \[[join $macros {, }]\]}"
 close $facts
 
 # OUTLINE AND SRAMS
-exec python3 $::env(FLOW_DIR)/floorplan.py $results/netlist_facts.json \
+set frozen_outline {}
+if {[info exists ::env(FLOORPLAN_CORE_WIDTH)] && $::env(FLOORPLAN_CORE_WIDTH) ne ""} {
+  set frozen_outline [list --core-width $::env(FLOORPLAN_CORE_WIDTH)]
+}
+exec python3 $::env(FLOW_DIR)/floorplan.py $results/netlist_facts.json {*}$frozen_outline \
   --tcl $results/floorplan_macros.tcl --json $results/floorplan.json --vars $results/floorplan_vars.tcl \
   --report $reports/floorplan.txt
 puts [exec cat $reports/floorplan.txt]

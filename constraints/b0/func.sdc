@@ -1,2 +1,2 @@
-set stepping B0
+set revision B0
 source [file join [file dirname [info script]] .. func.sdc]

@@ -1,0 +1,2 @@
+set revision C0
+source [file join [file dirname [info script]] .. scan_shift.sdc]
