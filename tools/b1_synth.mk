@@ -13,7 +13,7 @@ B1_SYNTH_REGISTERS := sweep_miss_e3 sweep_miss_e4 u_sweep_miss_sync.stage u_swee
   u_ring.u_config_regs.sweep_miss
 
 $(B1_SYNTH_DIR)/inputs.sha256: build/b1/src/.done FORCE
-	$(call content_stamp,gatesyn --version; echo $(B1_SYNTH_FILES) $(SYNTH_LIBS),$(B1_SYNTH_FILES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl)
+	$(call content_stamp,gatesyn --version; echo $(B1_SYNTH_FILES) $(SYNTH_LIBS),$(B1_SYNTH_FILES) $(wildcard constraints/*.sdc constraints/revision*) /opt/signoff/sdc.tcl tools/synth.tcl)
 
 $(B1_SYNTH_NETLIST) $(B1_SYNTH_DIR)/summary.txt &: $(B1_SYNTH_DIR)/inputs.sha256
 	@echo "synthesis of B1, log in $(B1_SYNTH_DIR)/synth.log"

@@ -31,7 +31,9 @@ export DETAILED_ROUTE_ARGS := -or_seed $(ROUTE_SEED)
 export SET_RC_TCL := tools/pnr_rc.tcl
 
 PNR_COMMON := flow/load.tcl
-PNR_TIMED := $(PNR_COMMON) flow/rc.tcl $(SET_RC_TCL) $(SDC_FILE) $(SCAN_SDC_FILE) constraints/almandine_iotlb.sdc
+PNR_CONSTRAINTS := $(sort $(SDC_FILE) $(SCAN_SDC_FILE) constraints/func.sdc constraints/scan_shift.sdc \
+  constraints/almandine_iotlb.sdc constraints/revision.tcl constraints/revisions.txt)
+PNR_TIMED := $(PNR_COMMON) flow/rc.tcl $(SET_RC_TCL) $(PNR_CONSTRAINTS)
 
 define pnr_run
 	@mkdir -p $(PNR_LOGS)
@@ -65,7 +67,7 @@ pnr-grid-picture: $(PNR_GRID_PICTURE)
 
 # STAGES
 $(PNR_STAMPS)/floorplan: PNR_FORCE
-	$(call pnr_stamp,$(SYNTH_NETLIST_FILES) $(PNR_COMMON) flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl,$(DESIGN_NAME))
+	$(call pnr_stamp,$(SYNTH_NETLIST_FILES) $(PNR_COMMON) flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl,$(DESIGN_NAME) $(FLOORPLAN_CORE_WIDTH))
 $(PNR_DIR)/1_floorplan.odb: $(PNR_STAMPS)/floorplan
 	$(call pnr_run,floorplan)
 
@@ -90,7 +92,7 @@ $(PNR_STAMPS)/cts: PNR_FORCE $(PNR_DIR)/5_place.odb
 	  $(CLOCK_SLEW_LIMIT) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_ARGS) \
 	  $(PORT_SKEW_AIM) \
 	  $(SRAM_CLOCK_REQUEST) $(SRAM_CLOCK_ADVANCE_FAST) $(SRAM_CLOCK_ADVANCE_MAX) $(SRAM_CLOCK_GAIN) \
-	  $(HOLD_SLACK_MARGIN))
+	  $(SLOT_COPY_CLOCK_REQUEST) $(HOLD_SLACK_MARGIN))
 $(PNR_DIR)/6_cts.odb: $(PNR_STAMPS)/cts
 	$(call pnr_run,cts)
 
@@ -166,3 +168,20 @@ $(PNR_OVERFLOW): $(PNR_DIR)/7_grt.odb
 	@echo "pnr-overflow: $$(cat $@) (from $(PNR_LOGS)/grt.log)"
 
 .PHONY: pnr-overflow
+
+# PATH CLASSES
+# The worst setup path of each path class at a stage, with the launch and capture
+# clock latencies, and the sinks' latency range, from a router session of its own.
+CLASS_STAGE ?= 6_cts
+CLASS_PATHS ?= 6000
+CLASS_DIR = $(PNR_DIR)/classes/$(CLASS_STAGE)
+pnr-classes:
+	@test -f $(PNR_DIR)/$(CLASS_STAGE).odb || { echo "pnr-classes: no $(CLASS_STAGE).odb in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(CLASS_DIR)
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_DIR=$(CLASS_DIR) CLASS_PATHS=$(CLASS_PATHS) \
+	  $(PNR_ROUTER) -exit flow/path_classes.tcl > $(CLASS_DIR)/classes.log 2>&1 || { tail -20 $(CLASS_DIR)/classes.log; exit 1; }
+	@python3 scripts/path_classes.py --paths $(CLASS_DIR)/setup_paths.json --arrivals $(CLASS_DIR)/clock_arrivals.tsv \
+	  --title "$(DESIGN_NAME) $(REVISION) in $(PNR_DIR) at $(CLASS_STAGE)" > $(REPORTS_DIR)/classes_$(CLASS_STAGE).rpt
+	@cat $(REPORTS_DIR)/classes_$(CLASS_STAGE).rpt
+
+.PHONY: pnr-classes

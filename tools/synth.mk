@@ -16,7 +16,7 @@ SYNTH_LIBS := $(foreach vt,RVT LVT SLVT,\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
-SYNTH_INPUTS := $(RTL_FILES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl
+SYNTH_INPUTS := $(RTL_FILES) $(wildcard constraints/*.sdc constraints/revision*) /opt/signoff/sdc.tcl tools/synth.tcl
 
 # Synthesis reads a copy of the RTL taken at its start, and the equivalence
 # reference reads the same copy, so an edit made during a run cannot part them.

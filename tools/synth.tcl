@@ -30,7 +30,8 @@ link_design
 # The RTL's clock gates stay even where their enable is constant.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# The revision files read the table and the mode file beside them, one folder up.
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # SYNTHESIS
 synthesize -effort high -stages $out_dir/stages
