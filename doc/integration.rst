@@ -361,12 +361,15 @@ Hand-off Views
 
 ``make handoff`` writes the A0 views of the routed layout in ``build/pnr``
 into the layout's ``handoff`` folder. ``make handoff-b0`` writes the B0
-views of the ECO's layout in ``build/b0`` with the B0 constraints, and
-``make handoff-b1`` the B1 views of ``build/b1`` with the same constraints.
-Another routed folder is taken with ``make handoff LAYOUT=DIR STEPPING=B0``
-(or ``A0``, ``B1``). The targets take the layout as it stands and rebuild none of it.
-Each set comes with a README that records the layout and stepping it was
-written from.
+views of the ECO's layout in ``build/b0`` with the B0 constraints, ``make
+handoff-b1`` the B1 views of ``build/b1`` with the same constraints, and
+``make handoff-c0`` the C0 views of ``build/c0/pnr`` with the C0
+constraints. Another routed folder is taken with ``make handoff LAYOUT=DIR
+STEPPING=B0`` (or ``A0``, ``B1``, ``C0``). The targets take the layout as
+it stands and rebuild none of it. Each set comes with a README that records
+the layout and revision it was written from, with the revision's clock
+period from the revision table (``constraints/revisions.txt``). The cell and
+the files are named ``almandine_iotlb`` in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +415,121 @@ every arc. The SDC views keep the drivers. They are the mode constraints as
 the router read them behind the clock tree, with the port budgets referred
 to the register nearest the mean clock arrival at SS and FF.
 
+Corrections and checks
+----------------------
+
+The router's model writer leaves two kinds of arc wrong, and both are
+mended after it:
+
+- The clock-to-output and clock-tree arcs are written without the block's
+  derates. They are scaled by them (``scripts/derate_view.py``), since every
+  cell and net on them, clock tree included, carries the same 5%. The early
+  arcs are the groups with an ``sdf_cond``.
+- The writer does not follow a full adder's arc from its CON output to its
+  SN output, so it misses the earliest paths of some address inputs. Every
+  setup and hold table is therefore moved by one constant
+  (``scripts/align_view.py``), so that at ideal port transitions it equals
+  the block's own timing of the same paths at the same corner. The shape of
+  the table over the transitions stays the writer's.
+
+The block's own timing (the reference) is written by the router in a
+session of its own for each corner, with the libraries, wires and
+constraints of the view's session, and with the clock uncertainty left out.
+``make check-views``, run by ``make handoff``, compares every port arc of
+each view with it: setup and hold, latest and earliest clock-to-output, and
+the latest and earliest clock arrival at the registers, at the SDC's 4 fF
+output load plus the pin's own capacitance. No arc may differ by more than
+3 ps either way. The comparison is made twice, at ideal port transitions
+and with 40 ps at every port, clocks included. The setup and hold arcs
+agree at ideal transitions by construction, so the second comparison is the
+one that tests the alignment. ``make check-views-raw`` must see the views as
+the router wrote them fail, and records the derated views before the
+alignment. ``make check-views-bad`` runs small bad views, which must fail,
+among them a view with optimistic hold arcs and one whose hold arcs are
+optimistic at 40 ps only.
+
+The table gives the hold and setup arcs of the release 1.1 layouts
+(``build/pnr``, ``build/b0`` and ``build/b1``) as view minus block. Before
+is the release build's views, and after is the views that ``make handoff``
+wrote with the alignment from copies of the same layouts. A negative hold or
+setup difference is optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 18 18 18
+
+   * - revision, corner
+     - arcs over 3 ps before (hold, setup)
+     - hold before (ps)
+     - setup before (ps)
+     - hold after, 40 ps (ps)
+     - setup after, 40 ps (ps)
+   * - A0, SS
+     - 50, 3
+     - -13.07 to +0.01
+     - -0.01 to +4.50
+     - -0.25 to +0.03
+     - -1.20 to -0.01
+   * - A0, TT
+     - 38, 0
+     - -8.04 to +0.00
+     - -0.01 to +1.40
+     - -0.37 to +0.03
+     - -1.21 to -0.01
+   * - A0, FF
+     - 24, 0
+     - -6.22 to +0.00
+     - -0.01 to +0.91
+     - -0.15 to +0.02
+     - -1.22 to -0.01
+   * - B0, SS
+     - 50, 3
+     - -13.07 to +0.01
+     - -0.01 to +4.50
+     - -0.25 to +0.03
+     - -1.20 to -0.01
+   * - B0, TT
+     - 38, 0
+     - -8.04 to +0.01
+     - -0.01 to +1.40
+     - -0.38 to +0.03
+     - -1.21 to -0.01
+   * - B0, FF
+     - 24, 0
+     - -6.22 to +0.00
+     - -0.01 to +0.91
+     - -0.16 to +0.02
+     - -1.22 to -0.02
+   * - B1, SS
+     - 50, 3
+     - -13.07 to +0.01
+     - -0.01 to +4.50
+     - -0.24 to +0.04
+     - -1.20 to -0.01
+   * - B1, TT
+     - 38, 0
+     - -8.04 to +0.00
+     - -0.01 to +1.41
+     - -0.37 to +0.05
+     - -1.20 to -0.01
+   * - B1, FF
+     - 24, 0
+     - -6.22 to +0.01
+     - -0.01 to +0.91
+     - -0.15 to +0.02
+     - -1.22 to -0.02
+
+The 1,032 hold and 1,032 setup arcs of each view were compared. Before the
+alignment, every hold arc over the tolerance was on ``lk0_req_iova``,
+``lk1_req_iova`` or ``wf_iova``, and the three setup arcs were
+``ring_in_data`` bits 5, 7 and 20. After it, the setup and hold arcs agree
+with the block within 0.01 ps at ideal transitions, and the largest
+difference at 40 ps is a setup arc 1.22 ps optimistic, which the views
+before the alignment had as well. The clock-to-output arcs stayed within
+1.6 ps and the clock-tree arcs within 0.01 ps at both transitions. The
+views before the alignment fail the comparison at 40 ps too, with as many
+arcs over the tolerance as at ideal transitions.
+
 Estimates in the views
 ----------------------
 
@@ -419,36 +537,16 @@ Estimates in the views
   derate of 10% each way, so the arcs through the SRAMs are estimates at
   every corner.
 - Every arc carries the block's own derates (5% on cells and nets, late
-  and early; 10% on the SRAMs). The router writes the setup and hold arcs
-  with them and the clock-to-output and clock-tree arcs without, so those
-  are scaled afterwards by the derate (``scripts/derate_view.py``): every
-  cell and net on them, clock tree included, carries the same 5%. The
-  early arcs are the groups with an ``sdf_cond``. Transitions are not
-  derated. The chip adds no derate of its own to the views' arcs.
+  and early, and 10% on the SRAMs). Transitions are not derated. The chip
+  adds no derate of its own to the views' arcs.
+- The arcs are compared at two port transitions only. Elsewhere in a setup
+  or hold table, the writer's shape, moved by its difference at ideal
+  transitions, is assumed to hold.
 - One SPEF serves SS, TT and FF, because the platform's extraction rules
   hold one process model. Sign-off also extracts with a single set.
 - ``scan_en`` has no arcs, because the function mode holds it low. The
   inputs that drive only their port buffer, which are the unused bits of
   ``lkN_req_iova``, ``wf_iova`` and ``cmd_data``, have none either.
-- Each view is compared with the router's timing of the routed block at
-  the same corner (``make check-views``, run by ``make handoff``): every
-  port's setup and hold, latest and earliest clock-to-output, and the
-  latest and earliest clock arrival at the registers, at ideal port
-  transitions and the SDC's 4 fF output load plus the pin's own
-  capacitance, within 3 ps. On layout run 40's A0 the clock-to-output arcs
-  came within 1.6 ps and the clock-tree arcs within 0.01 ps at every
-  corner; the views as the router wrote them missed by up to 46 ps
-  (``make check-views-raw`` must see that fail).
-- Hold arcs of some address inputs are optimistic: on layout run 40's A0,
-  50 of 1,032 hold arcs by up to 13.1 ps at SS, 38 by up to 8.0 ps at TT
-  and 24 by up to 6.2 ps at FF, all on ``lk0_req_iova``, ``lk1_req_iova``
-  and ``wf_iova`` bits. Their earliest paths run through a full adder's arc
-  from its CON output to its SN output, which the model writer does not
-  follow. The chip should add 14 ps of hold margin at those inputs, or time
-  their hold flat with the routed netlist and SPEF; ``check_views_*.txt``
-  in ``handoff_work`` lists each arc with its difference. Three
-  ``ring_in_data`` setup arcs are 4.0 to 4.5 ps pessimistic at SS. Both
-  stand open in ``signoff/pending``.
 - The resets ``rst_n`` and ``ring_rst_n`` are timed in the block under a
   maximum delay from an unclocked port, so their arcs are not compared.
 

@@ -119,7 +119,7 @@ proc port_path_time {port clock check rf} {
   }
 }
 
-proc write_reference_timing {corner file} {
+proc write_reference_timing {corner transition file} {
   set clocks {}
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -206,10 +206,11 @@ proc write_reference_timing {corner file} {
   set out [open $file w]
   puts $out [json_object [list corner [json_string $corner] \
     design [json_string $::design] \
+    transition [json_number $transition] \
     clocks [json_object $clock_items] \
     ports [json_object $port_items]]]
   close $out
-  puts "views: reference timing of [expr {[llength $port_items] / 2}] ports at $corner in $file"
+  puts "views: reference timing of [expr {[llength $port_items] / 2}] ports at $corner, $transition ps at the ports, in $file"
 }
 
 switch $view {
@@ -239,7 +240,14 @@ switch $view {
     set corner $::env(VIEW_CORNER)
     read_corner [string toupper $corner]
     read_timed_layout $::env(VIEW_SDC)
-    write_reference_timing $corner $::env(VIEW_JSON)
+    write_reference_timing $corner 0 $::env(VIEW_JSON)
+
+    # The views' setup and hold arcs are aligned with the first file, so the check also
+    # compares them with a second, taken with every port at a transition that the alignment
+    # does not use, clocks included.
+    set transition $::env(VIEW_TRANSITION)
+    set_input_transition $transition [all_inputs]
+    write_reference_timing $corner $transition $::env(VIEW_JSON_DRIVEN)
   }
   constraints {
     # Port budgets refer to the register nearest the mean clock arrival at the slow and the

@@ -9,9 +9,10 @@ reference): for each input and clock, the setup and hold requirement at the port
 the clock's edge; for each output and clock, the latest and earliest arrival after the
 edge; for each clock, the latest and earliest arrival at its registers. All carry the
 constraints' derates and leave the clock uncertainty out. Each is compared with the
-view's arc looked up at what the session had: ideal transitions at the ports (the view's
-constraints drive no port), and the output load that the SDC sets, to which the output
-pin's own capacitance is added, as timing analysis at the chip adds it.
+view's arc looked up at what the session had: the transition that the reference gives
+at every port, clocks included (0 where the constraints drive no port), and the output
+load that the SDC sets, to which the output pin's own capacitance is added, as timing
+analysis at the chip adds it.
 
 Every arc of the view must have its path in the reference, and every reference path its
 arc. A difference over the tolerance, a missing arc or path, or anything unread fails. The
@@ -83,8 +84,8 @@ def main():
     def compare(kind, what, view_value, block_value):
         compared[kind] = compared.get(kind, 0) + 1
         difference = view_value - block_value
-        if abs(difference) > abs(worst.get(kind, (0, ''))[0]):
-            worst[kind] = (difference, what)
+        lowest, highest = worst.get(kind, ((difference, what), (difference, what)))
+        worst[kind] = (min(lowest, (difference, what)), max(highest, (difference, what)))
         if abs(difference) > args.tolerance:
             failures.append((kind, f'{what}: view {view_value:.2f} ps, block {block_value:.2f} ps, '
                             f'{difference:+.2f} ps (at most {args.tolerance:g})'))
@@ -99,20 +100,21 @@ def main():
         templates = liberty.templates_of(library)
         cell = liberty.cell_of(library, reference['design'])
         pins = liberty.pins_of(cell)
-        ideal = {'related_pin_transition': 0.0, 'constrained_pin_transition': 0.0,
-                 'input_net_transition': 0.0, 'total_output_net_capacitance': load}
+        transition = float(reference['transition'])
+        point = {'related_pin_transition': transition, 'constrained_pin_transition': transition,
+                 'input_net_transition': transition, 'total_output_net_capacitance': load}
 
         def lookup(timing, table_kind, pin=None, way='late'):
             tables = timing.subgroups(table_kind)
             if len(tables) != 1:
                 raise liberty.LibertyError(f'line {timing.line}: {len(tables)} {table_kind} tables')
-            point = dict(ideal)
+            at = dict(point)
             if pin is not None:
                 # The net's total capacitance holds the output pin's own, as timing analysis
                 # counts it at the chip: the upper end of its range late, the lower early.
-                point['total_output_net_capacitance'] = load + pin_capacitance(
+                at['total_output_net_capacitance'] = load + pin_capacitance(
                     pin, 'rise' if table_kind == 'cell_rise' else 'fall', way)
-            return liberty.Table(tables[0], templates).lookup(point)
+            return liberty.Table(tables[0], templates).lookup(at)
 
         def pin_capacitance(pin, rf, way):
             ranges = pin.complex_named(f'{rf}_capacitance_range')
@@ -193,11 +195,12 @@ def main():
         return 1
 
     print(f'check_views: {args.lib} against the block at {reference["corner"]}, '
-          f'output load {load:g} fF, tolerance {args.tolerance:g} ps')
+          f'port transition {transition:g} ps, output load {load:g} fF, tolerance {args.tolerance:g} ps')
     for kind in ('setup', 'hold', 'late', 'early', 'tree_late', 'tree_early'):
         if kind in compared:
-            difference, what = worst[kind] if kind in worst else (0.0, '')
-            print(f'  {kind:10s} {compared[kind]:5d} arcs, largest difference {difference:+.2f} ps {what}')
+            (low, low_what), (high, high_what) = worst[kind]
+            print(f'  {kind:10s} {compared[kind]:5d} arcs, view minus block from {low:+.2f} ps ({low_what}) '
+                  f'to {high:+.2f} ps ({high_what})')
     for kind in ('setup', 'hold', 'late', 'early', 'tree_late', 'tree_early'):
         if not compared.get(kind):
             failures.append((None, f'no {kind} arc was compared'))

@@ -11,8 +11,8 @@ sdf_cond) by the early one. Transitions are not derated, as in timing analysis.
     derate_view.py --raw VIEW.raw.lib --sdc SDC --out VIEW.lib
 
 The SDC is the file that holds the block's set_timing_derate lines. The derates on cells
-and on nets must be equal, each way, or the arcs cannot be scaled as a whole. The check of
-the views (check_views.py) then compares every port arc with the block's own timing.
+and on nets must be equal, each way, or the arcs cannot be scaled as a whole. The setup
+and hold arcs are left as they are here; align_view.py moves them afterwards.
 """
 
 import argparse
@@ -57,16 +57,6 @@ def read_derates(path):
             raise SystemExit(f'derate_view: {path}: the {way} derates on cells and nets differ, '
                              'so the arcs cannot be scaled as a whole')
     return derates['early', 'cell'], derates['late', 'cell']
-
-
-def format_number(value):
-    text = f'{value:.3f}'.rstrip('0').rstrip('.')
-    return '0' if text == '-0' else text
-
-
-def scaled_values(table, factor):
-    rows = [','.join(format_number(value * factor) for value in row) for row in table.rows]
-    return '(' + ',\\\n '.join(f'"{row}"' for row in rows) + ')'
 
 
 def main():
@@ -118,7 +108,8 @@ def main():
             for group in tables:
                 table = liberty.Table(group, templates)
                 item = table.values_item
-                replacements.append((item.start, item.end, scaled_values(table, factor)))
+                rows = [[value * factor for value in row] for row in table.rows]
+                replacements.append((item.start, item.end, liberty.values_text(rows)))
             counts[way] += 1
     except liberty.LibertyError as error:
         raise SystemExit(f'derate_view: {args.raw}: {error}')

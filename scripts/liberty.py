@@ -218,6 +218,17 @@ def interpolate(index, values, x):
     return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
 
 
+def format_number(value):
+    text = f'{value:.3f}'.rstrip('0').rstrip('.')
+    return '0' if text == '-0' else text
+
+
+def values_text(rows):
+    """The arguments of a values() attribute, one quoted row a line, as the router writes them."""
+    lines = [','.join(format_number(value) for value in row) for row in rows]
+    return '(' + ',\\\n '.join(f'"{line}"' for line in lines) + ')'
+
+
 def templates_of(library):
     return {group.name(): group for group in library.groups if group.kind.endswith('_template')}
 

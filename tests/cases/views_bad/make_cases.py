@@ -5,12 +5,15 @@
 
 Each view is a cell views_case with a clock clk, an input a, a reset input rst and an
 output y. good.lib equals reference.json at an output load of 4 fF; every other view
-holds the one fault that README.rst names.
+holds the one fault that README.rst names. good_driven.json and hold_slope.json are the
+references at 40 ps port transitions; reference.json, at ideal transitions, is kept by hand.
 """
+
+import json
 
 
 def view(late=(700, 800, 710, 810), early=(600, 700, 610, 710), hold=(400, 410),
-         tree=(600, 620, 500, 520), drop_early=False, bad_number=False):
+         tree=(600, 620, 500, 520), drop_early=False, bad_number=False, hold_slope=-5):
     lr0, lr1, lf0, lf1 = late
     er0, er1, ef0, ef1 = early
     early_group = '' if drop_early else f'''      timing() {{
@@ -95,11 +98,11 @@ library (views_case) {{
         timing_type : hold_rising;
         rise_constraint(t_chk) {{
  values("{hold[0]},{hold[0] - 10}",\\
- "{hold[0] + 5},{hold[0] - 5}");
+ "{hold[0] + 5},{hold[0] + hold_slope}");
         }}
         fall_constraint(t_chk) {{
  values("{hold[1]},{hold[1] - 10}",\\
- "{hold[1] + 5},{hold[1] - 5}");
+ "{hold[1] + 5},{hold[1] + hold_slope}");
         }}
       }}
     }}
@@ -156,9 +159,35 @@ CASES = {
     'hold_open': view(hold=(390, 400)),
     'missing_arc': view(drop_early=True),
     'unreadable': view(bad_number=True),
+    # Compared at 40 ps port transitions: good.lib, and a hold table that agrees at 0 ps
+    # but falls 10 ps below the block at 40 ps.
+    'good_driven': view(),
+    'hold_slope': view(hold_slope=-15),
 }
+
+# good.lib's arcs read at 40 ps on every port and 4 fF plus y's own 1 fF
+DRIVEN = {
+    'corner': 'ss', 'design': 'views_case', 'transition': 40.0,
+    'clocks': {'clk': {'period': 833.0, 'port': 'clk', 'setup_uncertainty': 25.0,
+                       'hold_uncertainty': 5.0, 'registers': 2,
+                       'tree_late': {'rise': 610.0, 'fall': 630.0},
+                       'tree_early': {'rise': 510.0, 'fall': 530.0}}},
+    'ports': {'a': {'direction': 'input', 'clocks': {'clk': {
+                  'setup': {'rise': -185.0, 'fall': -195.0},
+                  'hold': {'rise': 395.0, 'fall': 405.0}}}},
+              'rst': {'direction': 'input', 'clocks': {'clk': {
+                  'setup': {'rise': 'unclocked', 'fall': 'unclocked'}}}},
+              'y': {'direction': 'output', 'clocks': {'clk': {
+                  'late': {'rise': 745.0, 'fall': 755.0},
+                  'early': {'rise': 645.0, 'fall': 655.0}}}}},
+}
+REFERENCES = {'good_driven': DRIVEN, 'hold_slope': DRIVEN}
 
 if __name__ == '__main__':
     for name, text in CASES.items():
         with open(f'{name}.lib', 'w') as handle:
             handle.write(text)
+    for name, reference in REFERENCES.items():
+        with open(f'{name}.json', 'w') as handle:
+            json.dump(reference, handle, indent=1)
+            handle.write('\n')
