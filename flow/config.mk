@@ -20,6 +20,8 @@ export SRAM_GRID_CUT_PITCH ?= 0.110
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60
 export PLACE_SEED ?= 1
+# Further global placement options of a revision
+export PLACE_ARGS ?=
 
 # SPARE GROUPS
 # A group at about every 20 um of rows in each region, and two on the ring clock beside
@@ -50,6 +52,8 @@ export SRAM_CLOCK_REQUEST ?= 65
 export SRAM_CLOCK_ADVANCE_FAST ?= 30
 export SRAM_CLOCK_ADVANCE_MAX ?= 90
 export SRAM_CLOCK_GAIN ?= 1.2
+# Clock gates as synthesized, unless a revision names a stronger cell.
+export CLOCK_GATE_CELL ?=
 # Slot copies clocked early, in ps; 0 leaves them to the tree.
 export SLOT_COPY_CLOCK_REQUEST ?= 0
 export HOLD_SLACK_MARGIN ?= 10
@@ -68,5 +72,7 @@ export MAX_ROUTING_LAYER ?= M7
 # iteration as at 25%, and none at the end), and at 25% it reported overflow on
 # edges that still had free tracks.
 export ROUTING_LAYER_ADJUSTMENT ?= 0.15
+# After the repair at global route only the nets it touched are routed again.
+export GLOBAL_ROUTE_AFTER_REPAIR ?= incremental
 export ROUTE_SEED ?= 1
 export FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -10,6 +10,21 @@ run_hook PRE_CTS_TCL
 # move port registers that the tree left far from the mean arrival back towards it,
 # since port budgets count from that mean.
 source $::env(FLOW_DIR)/clock_nets.tcl
+
+# CLOCK GATES
+# A revision may give the RTL's clock gates a stronger and faster cell of the same
+# function, so that less of the tree hangs below each gate and its enable check comes
+# later (CLOCK_GATE_CELL; empty keeps the gates as synthesized).
+if {$::env(CLOCK_GATE_CELL) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+  puts "clock gates: $swapped gates now $::env(CLOCK_GATE_CELL)"
+}
 set srams [lmap inst [[ord::get_db_block] getInsts] { if {![[$inst getMaster] isBlock]} continue; pin_of $inst clk }]
 set port_pins [port_register_pins]
 puts "port clock: [llength $port_pins] port registers"

@@ -27,8 +27,14 @@ repair_limits
 hold_sram_advance global_routing
 detailed_placement
 check_placement
-global_route -start_incremental
-global_route -end_incremental -verbose -congestion_report_file $reports/congestion_after_repair.rpt
+# A revision may route every net again after the repair, in place of the nets that it
+# touched alone (GLOBAL_ROUTE_AFTER_REPAIR full).
+if {$::env(GLOBAL_ROUTE_AFTER_REPAIR) eq "full"} {
+  global_route -verbose -congestion_report_file $reports/congestion_after_repair.rpt
+} else {
+  global_route -start_incremental
+  global_route -end_incremental -verbose -congestion_report_file $reports/congestion_after_repair.rpt
+}
 run_hook POST_GLOBAL_ROUTE_TCL
 
 # REPORTS

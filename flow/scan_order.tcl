@@ -98,7 +98,8 @@ dict for {chain members} $chains {
   foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
   }
-  if {$cell eq "" || ![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+  # Timing repair may also have put a clock inverter (CKINV) there.
+  if {$cell eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$cell getMaster] getName]]} {
     error "scan order: scan_out\[$chain\] is not driven by a buffer or inverter"
   }
   while 1 {

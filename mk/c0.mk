@@ -14,7 +14,7 @@ c0-grt: $(C0_SYNTH_NETLIST)
 	@$(C0_LAYOUT_MAKE) pnr-grt pnr-overflow
 
 c0-route: $(C0_SYNTH_NETLIST)
-	@$(C0_LAYOUT_MAKE) pnr-final
+	@$(C0_LAYOUT_MAKE) pnr-final pnr-overflow
 
 c0-gds: $(C0_SYNTH_NETLIST)
 	@$(C0_LAYOUT_MAKE) pnr-gds pnr-picture pnr-grid-picture

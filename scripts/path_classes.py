@@ -99,6 +99,17 @@ def main():
         if target:
             capture = ps(target[-1]["arrival"])
         name = classify(start_name, end_name, end_cell, start_port, end_port)
+        # Terms of an input path: the reference's late arrival (the port's arrival less
+        # its input delay), the capture's early arrival, hold buffers and the rest.
+        terms = None
+        if start_port and target:
+            hold = 0.0
+            for before, after in zip(path, path[1:]):
+                if after["instance"] == before["instance"] and after["instance"].startswith("hold"):
+                    hold += ps(after["arrival"] - before["arrival"])
+            data = ps(check["data_arrival_time"] - path[0]["arrival"])
+            terms = {"port": ps(path[0]["arrival"]), "capture": capture, "hold": hold, "data": data,
+                     "setup": ps(check["margin"])}
         entry = classes.setdefault(name, {"count": 0, "failing": 0, "tns": 0.0, "worst": None})
         slack = ps(check["slack"])
         entry["count"] += 1
@@ -107,6 +118,7 @@ def main():
             entry["tns"] += slack
         if entry["worst"] is None or slack < entry["worst"][0]:
             entry["worst"] = (slack, start_name, end_name, launch, capture)
+            entry["terms"] = terms
 
     if args.title:
         print(args.title)
@@ -118,6 +130,18 @@ def main():
         capture_text = f"{capture:8.1f}" if capture is not None else "       -"
         print(f"{name:40s} {entry['count']:6d} {entry['failing']:5d} {slack:8.1f} {entry['tns']:9.1f} "
               f"{launch_text} {capture_text}  {start} -> {end}")
+
+    # INPUT PATH TERMS
+    # The port's arrival is the reference register's late clock arrival plus the input
+    # delay, so the clock term of the slack is the capture's early arrival less it.
+    print()
+    print(f"{'input class':40s} {'port at':>8s} {'capture':>8s} {'hold bufs':>9s} {'data':>7s} {'setup':>6s} {'slack':>7s}")
+    for name, entry in sorted(classes.items()):
+        terms = entry.get("terms")
+        if not name.startswith(("input", "clock-gate enable from")) or not terms:
+            continue
+        print(f"{name:40s} {terms['port']:8.1f} {terms['capture']:8.1f} {terms['hold']:9.1f} {terms['data']:7.1f} "
+              f"{terms['setup']:6.1f} {entry['worst'][0]:7.1f}")
 
     # SINK LATENCY
     rows = []
