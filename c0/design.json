@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/c0/func.sdc"
     ]
   },
   "goal": {

@@ -55,7 +55,11 @@ def main():
     parser.add_argument("--reports", required=True, help="the flow's report folder")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--overflow", help="the layout flow's overflow report (global route, after repair)")
+    parser.add_argument("--overflow-max", type=int,
+                        help="tracks of overflow above which the pending list no longer holds it open")
     args = parser.parse_args()
+    if args.overflow_max is not None and not args.overflow:
+        parser.error("--overflow-max needs --overflow")
     reports = Path(args.reports)
 
     try:
@@ -78,10 +82,13 @@ def main():
         figures["overflow"] = (overflow, overflow == 0,
                                f"{overflow} tracks of global-route overflow after the repair")
     failed = 0
-    for name, (_, met, text) in figures.items():
+    for name, (value, met, text) in figures.items():
         key = PENDING_KEYS[name]
         if met:
             print(f"pass  {text}")
+        elif name == "overflow" and args.overflow_max is not None and value > args.overflow_max:
+            print(f"FAIL  {text}, above the {args.overflow_max} that may stay open")
+            failed += 1
         elif key in pending:
             print(f"open  {text} (listed as {key})")
         else:
