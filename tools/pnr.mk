@@ -25,7 +25,7 @@ export NUM_CORES := 8
 
 # laypnr's own options: the placement seed, the SRAM clock advance that the tree
 # builder makes from the pins' negative latency, and estimates from the extraction rules.
-export GLOBAL_PLACEMENT_ARGS := -random_seed $(PLACE_SEED)
+export GLOBAL_PLACEMENT_ARGS := -random_seed $(PLACE_SEED) $(PLACE_ARGS)
 export CTS_ARGS := -latency_as_skew
 export DETAILED_ROUTE_ARGS := -or_seed $(ROUTE_SEED)
 export SET_RC_TCL := tools/pnr_rc.tcl
@@ -77,7 +77,7 @@ $(PNR_DIR)/2_pins.odb: $(PNR_STAMPS)/pins
 	$(call pnr_run,pins)
 
 $(PNR_STAMPS)/pdn: PNR_FORCE $(PNR_DIR)/2_pins.odb
-	$(call pnr_stamp,$(PNR_DIR)/2_pins.odb $(PNR_COMMON) flow/pdn.tcl,$(SRAM_GRID_VIA_COLUMNS) $(SRAM_GRID_CUT_PITCH))
+	$(call pnr_stamp,$(PNR_DIR)/2_pins.odb $(PNR_COMMON) flow/pdn.tcl,$(SRAM_GRID_VIA_COLUMNS) $(SRAM_GRID_CUT_PITCH) $(BAND_MOUTH_STACKS))
 $(PNR_DIR)/3_pdn.odb: $(PNR_STAMPS)/pdn
 	$(call pnr_run,pdn)
 
@@ -92,13 +92,13 @@ $(PNR_STAMPS)/cts: PNR_FORCE $(PNR_DIR)/5_place.odb
 	  $(CLOCK_SLEW_LIMIT) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_ARGS) \
 	  $(PORT_SKEW_AIM) \
 	  $(SRAM_CLOCK_REQUEST) $(SRAM_CLOCK_ADVANCE_FAST) $(SRAM_CLOCK_ADVANCE_MAX) $(SRAM_CLOCK_GAIN) \
-	  $(SLOT_COPY_CLOCK_REQUEST) $(HOLD_SLACK_MARGIN))
+	  $(SLOT_COPY_CLOCK_REQUEST) $(CLOCK_GATE_CELL) $(HOLD_SLACK_MARGIN))
 $(PNR_DIR)/6_cts.odb: $(PNR_STAMPS)/cts
 	$(call pnr_run,cts)
 
 $(PNR_STAMPS)/grt: PNR_FORCE $(PNR_DIR)/6_cts.odb
 	$(call pnr_stamp,$(PNR_DIR)/6_cts.odb $(PNR_TIMED) flow/grt.tcl flow/sram_clock.tcl flow/clock_nets.tcl,\
-	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_SLEW_LIMIT) $(ROUTING_LAYER_ADJUSTMENT) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_ADVANCE_FAST) $(SRAM_CLOCK_ADVANCE_MAX))
+	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_SLEW_LIMIT) $(ROUTING_LAYER_ADJUSTMENT) $(GLOBAL_ROUTE_AFTER_REPAIR) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_ADVANCE_FAST) $(SRAM_CLOCK_ADVANCE_MAX))
 $(PNR_DIR)/7_grt.odb: $(PNR_STAMPS)/grt
 	$(call pnr_run,grt)
 

@@ -7,7 +7,9 @@ SIM_MODELS := tb/models/fakeram_256x128.v tb/cells/ICGx1_ASAP7_75t_R.v
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-PERIOD_NS := 0.833
+# The clock period of the revision being built (REVISION, from flow/config.mk), in ns
+PERIOD_NS = $(or $(shell awk -v revision=$(REVISION) '$$1 == revision && NF == 4 { print $$2 / 1000 }' constraints/revisions.txt),\
+  $(error no row of revision '$(REVISION)' in constraints/revisions.txt))
 
 $(SIM_DIR)/files.f: design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	@mkdir -p $(@D)

@@ -3,6 +3,7 @@
 #   make handoff                          A0, from build/pnr
 #   make handoff-b0                       B0, from build/b0 with the constraints of constraints/b0
 #   make handoff-b1                       B1, from build/b1 with B0's constraints
+#   make handoff-c0                       C0, from build/c0/pnr with the constraints of constraints/c0
 #   make handoff LAYOUT=DIR STEPPING=B0   any routed folder that holds 9_final.odb and 9_final.gds
 # The layout is taken as it stands. No rule here has a layout file as a prerequisite,
 # because pnr.mk's stamps would then redo stages on any new constraint.
@@ -10,6 +11,7 @@
 LAYOUT ?= $(PNR_DIR)
 STEPPING ?= A0
 B0_LAYOUT ?= $(or $(B0_DIR),build/b0)
+C0_LAYOUT ?= build/c0/pnr
 VIEWS_THREADS ?= 2
 
 HANDOFF_DIR = $(LAYOUT)/handoff
@@ -22,20 +24,24 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES := func scan_shift
 LEF_PINS_BAD := tests/cases/lef_pins_bad
 
-# B0's mode files set the stepping and read A0's. B1 keeps B0's limits and constraints.
+# Each revision's mode files set revision and read A0's, which take the period and limits
+# from the revision table. B1 keeps B0's limits and constraints.
 SDC_DIR_A0 := constraints
 SDC_DIR_B0 := constraints/b0
 SDC_DIR_B1 := constraints/b0
-HANDOFF_SDC_DIR = $(or $(SDC_DIR_$(STEPPING)),$(error handoff: STEPPING must be A0, B0 or B1, not $(STEPPING)))
-HANDOFF_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/b0/*.sdc))
+SDC_DIR_C0 := constraints/c0
+HANDOFF_SDC_DIR = $(or $(SDC_DIR_$(STEPPING)),$(error handoff: STEPPING must be A0, B0, B1 or C0, not $(STEPPING)))
+HANDOFF_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/b0/*.sdc constraints/c0/*.sdc))
+HANDOFF_REVISION := constraints/revisions.txt constraints/revision.tcl
 HANDOFF_SDC_COPY = $(HANDOFF_WORK)/constraints
+HANDOFF_PERIOD = $(or $(shell awk '$$1 == "$(STEPPING)" {print $$2}' constraints/revisions.txt),$(error handoff: constraints/revisions.txt has no row $(STEPPING)))
 
 HANDOFF_VIEWS = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).spef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEW_BASE)_$(mode).sdc) \
   $(HANDOFF_DIR)/README.rst
 
-.PHONY: handoff handoff-b0 handoff-b1 check-lef-pins check-lef-pins-bad VIEWS_FORCE
+.PHONY: handoff handoff-b0 handoff-b1 handoff-c0 check-lef-pins check-lef-pins-bad VIEWS_FORCE
 
 handoff: $(HANDOFF_VIEWS)
 	@python3 scripts/check_lef_pins.py --lef $(VIEW_BASE).lef --order $(PIN_ORDER)
@@ -48,6 +54,9 @@ handoff-b0:
 
 handoff-b1:
 	$(MAKE) handoff LAYOUT=$(or $(B1_DIR),build/b1) STEPPING=B1
+
+handoff-c0:
+	$(MAKE) handoff LAYOUT=$(C0_LAYOUT) STEPPING=C0
 
 # $(1) view, $(2) log name, $(3) settings, $(4) files written
 define views_run
@@ -69,7 +78,7 @@ endef
 $(HANDOFF_STAMP): VIEWS_FORCE
 	@test -f $(LAYOUT)/9_final.odb -a -f $(LAYOUT)/9_final.gds \
 	  || { echo "handoff: no routed layout (9_final.odb, 9_final.gds) in $(LAYOUT)"; exit 1; }
-	@python3 flow/stamp.py $@ $(LAYOUT)/9_final.odb $(LAYOUT)/9_final.gds -- $(STEPPING)
+	@python3 flow/stamp.py $@ $(LAYOUT)/9_final.odb $(LAYOUT)/9_final.gds -- $(STEPPING) $(HANDOFF_SDC_DIR) $(HANDOFF_PERIOD)
 
 $(VIEW_BASE).gds: $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
@@ -83,8 +92,9 @@ $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).spef &: $(HANDOFF_STAMP) flow/views
 # The views are written from a copy of the constraints without set_driving_cell. A model
 # writer that counts the clock port's driver adds its delay to every arc (about 25 ps on
 # ASAP7). laypnr 0.25.0 wrote the same TT view from either, and the copy guards against a
-# version that counts it. The SDC views keep the drivers.
-$(HANDOFF_SDC_COPY)/copied: $(HANDOFF_CONSTRAINTS) tools/views.mk
+# version that counts it. The SDC views keep the drivers. revision.tcl and the revision
+# table go into the copy unchanged, since A0's mode files source them from their own folder.
+$(HANDOFF_SDC_COPY)/copied: $(HANDOFF_CONSTRAINTS) $(HANDOFF_REVISION) tools/views.mk
 	@rm -rf $(@D)
 	@if grep -q '^[[:space:]]*set_driving_cell.*\\$$' $(HANDOFF_CONSTRAINTS); then \
 	  echo "handoff: a set_driving_cell line runs on to the next, which the copy cannot drop"; exit 1; fi
@@ -93,6 +103,7 @@ $(HANDOFF_SDC_COPY)/copied: $(HANDOFF_CONSTRAINTS) tools/views.mk
 	  { echo "# $$file without its driving cells, copied by make for the timing views"; \
 	    grep -v '^[[:space:]]*set_driving_cell' $$file; } > $$copy; \
 	done
+	@cp $(HANDOFF_REVISION) $(@D)/
 	@if grep -rq set_driving_cell $(@D); then \
 	  grep -rn set_driving_cell $(@D); echo "handoff: driving cells left in the copied constraints"; exit 1; fi
 	@echo "handoff: constraints copied without $$(cat $(HANDOFF_CONSTRAINTS) | grep -c '^[[:space:]]*set_driving_cell') set_driving_cell lines"
@@ -100,35 +111,54 @@ $(HANDOFF_SDC_COPY)/copied: $(HANDOFF_CONSTRAINTS) tools/views.mk
 
 # Only the corner's own libraries are loaded in each session. laypnr 0.25.0's
 # write_timing_model derates the setup and hold arcs but writes the clock-to-output and
-# clock-tree arcs from underated delays; scripts/derate_view.py scales those by the
-# constraints' derates, and check_views.py compares every port arc of the result with the
-# block's own timing in a session of the same corner (the reference).
+# clock-tree arcs from underated delays, and it does not follow a full adder's arc from CON
+# to SN, so some hold arcs come out below the block's own requirement. derate_view.py
+# scales the underated arcs by the constraints' derates. align_view.py then moves each
+# setup and hold table by a constant onto the block's own timing of the same paths, taken
+# in a session of the same corner at ideal port transitions (the reference).
 VIEW_DERATE_SDC := constraints/almandine_iotlb.sdc
 VIEW_RAW = $(HANDOFF_WORK)/$(DESIGN_NAME)_$(1).raw.lib
+VIEW_DERATED = $(HANDOFF_WORK)/$(DESIGN_NAME)_$(1).derated.lib
 VIEW_REFERENCE = $(HANDOFF_WORK)/reference_$(1).json
-VIEW_CHECK = $(HANDOFF_WORK)/check_views_$(1).txt
+
+# The check compares every view a second time at this port transition, clocks included,
+# where the alignment takes nothing from the block. 40 ps is on the index of every table.
+VIEW_TRANSITION := 40
+VIEW_DRIVEN_DIR = $(HANDOFF_WORK)/transition_$(VIEW_TRANSITION)ps
+VIEW_DRIVEN = $(VIEW_DRIVEN_DIR)/reference_$(1).json
 
 $(HANDOFF_WORK)/$(DESIGN_NAME)_%.raw.lib: $(VIEW_BASE).spef $(HANDOFF_SDC_COPY)/copied flow/views.tcl
 	$(call views_run,timing,timing_$*,VIEW_CORNER=$* VIEW_LIB=$@ VIEW_SDC=$(HANDOFF_WORK)/$(HANDOFF_SDC_DIR)/func.sdc,$@)
 
-$(HANDOFF_WORK)/reference_%.json: $(VIEW_BASE).spef $(HANDOFF_SDC_COPY)/copied flow/views.tcl
-	$(call views_run,reference,reference_$*,VIEW_CORNER=$* VIEW_JSON=$@ VIEW_SDC=$(HANDOFF_WORK)/$(HANDOFF_SDC_DIR)/func.sdc,$@)
+$(HANDOFF_WORK)/reference_%.json $(VIEW_DRIVEN_DIR)/reference_%.json &: $(VIEW_BASE).spef $(HANDOFF_SDC_COPY)/copied flow/views.tcl
+	@mkdir -p $(VIEW_DRIVEN_DIR)
+	$(call views_run,reference,reference_$*,VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_WORK)/$(HANDOFF_SDC_DIR)/func.sdc \
+	  VIEW_JSON=$(call VIEW_REFERENCE,$*) VIEW_TRANSITION=$(VIEW_TRANSITION) VIEW_JSON_DRIVEN=$(call VIEW_DRIVEN,$*),\
+	  $(call VIEW_REFERENCE,$*) $(call VIEW_DRIVEN,$*))
 
-$(VIEW_BASE)_%.lib: $(HANDOFF_WORK)/$(DESIGN_NAME)_%.raw.lib scripts/derate_view.py scripts/liberty.py $(VIEW_DERATE_SDC)
+$(HANDOFF_WORK)/$(DESIGN_NAME)_%.derated.lib: $(HANDOFF_WORK)/$(DESIGN_NAME)_%.raw.lib scripts/derate_view.py scripts/liberty.py $(VIEW_DERATE_SDC)
 	python3 scripts/derate_view.py --raw $< --sdc $(VIEW_DERATE_SDC) --out $@
 
-# Every view against the block's own timing; the view as the router wrote it must fail
-# the same check on its clock-to-output and clock-tree arcs.
+$(VIEW_BASE)_%.lib: $(HANDOFF_WORK)/$(DESIGN_NAME)_%.derated.lib $(HANDOFF_WORK)/reference_%.json scripts/align_view.py scripts/liberty.py
+	python3 scripts/align_view.py --view $< --reference $(call VIEW_REFERENCE,$*) --out $@ \
+	  --moves $(HANDOFF_WORK)/moves_$*.txt
+
+# Every view against the block's own timing at ideal port transitions and again at
+# VIEW_TRANSITION. The view as the router wrote it must fail on its clock-to-output and
+# clock-tree arcs; the derated view before alignment is checked too, and its misses shown.
 .PHONY: check-views check-views-raw check-views-bad
-check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib $(call VIEW_REFERENCE,$(corner)))
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib $(call VIEW_REFERENCE,$(corner)) $(call VIEW_DRIVEN,$(corner)))
 	@status=0; for corner in $(VIEW_CORNERS); do \
-	  python3 scripts/check_views.py --lib $(VIEW_BASE)_$$corner.lib --reference $(HANDOFF_WORK)/reference_$$corner.json \
-	    --sdc $(VIEW_DERATE_SDC) --pending signoff/pending > $(HANDOFF_WORK)/check_views_$$corner.txt 2>&1 || status=1; \
-	  grep -v '^open [^ ]\|^FAIL \|^note \|^\.\.\. and' $(HANDOFF_WORK)/check_views_$$corner.txt; \
-	  grep '^FAIL ' $(HANDOFF_WORK)/check_views_$$corner.txt | head -10; \
+	  for folder in $(HANDOFF_WORK) $(VIEW_DRIVEN_DIR); do \
+	    log=$$folder/check_views_$$corner.txt; \
+	    python3 scripts/check_views.py --lib $(VIEW_BASE)_$$corner.lib --reference $$folder/reference_$$corner.json \
+	      --sdc $(VIEW_DERATE_SDC) --pending signoff/pending > $$log 2>&1 || status=1; \
+	    grep -v '^open [^ ]\|^FAIL \|^note \|^\.\.\. and' $$log; \
+	    grep '^FAIL ' $$log | head -10; \
+	  done; \
 	done; exit $$status
 
-check-views-raw: $(foreach corner,$(VIEW_CORNERS),$(call VIEW_RAW,$(corner)) $(call VIEW_REFERENCE,$(corner)))
+check-views-raw: $(foreach corner,$(VIEW_CORNERS),$(call VIEW_RAW,$(corner)) $(call VIEW_DERATED,$(corner)) $(call VIEW_REFERENCE,$(corner)))
 	@for corner in $(VIEW_CORNERS); do \
 	  log=$(HANDOFF_WORK)/check_views_raw_$$corner.txt; \
 	  python3 scripts/check_views.py --lib $(HANDOFF_WORK)/$(DESIGN_NAME)_$$corner.raw.lib \
@@ -139,6 +169,14 @@ check-views-raw: $(foreach corner,$(VIEW_CORNERS),$(call VIEW_RAW,$(corner)) $(c
 	    grep -q "^FAIL .* $$kind " $$log || { cat $$log; echo "check-views-raw: no $$kind arc of the underated $$corner view failed"; exit 1; }; \
 	  done; \
 	  echo "check-views-raw: the underated $$corner view fails: $$(grep '^check_views: [0-9]* failures' $$log)"; \
+	  log=$(HANDOFF_WORK)/check_views_derated_$$corner.txt; \
+	  python3 scripts/check_views.py --lib $(HANDOFF_WORK)/$(DESIGN_NAME)_$$corner.derated.lib \
+	    --reference $(HANDOFF_WORK)/reference_$$corner.json --sdc $(VIEW_DERATE_SDC) --pending /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  [ $$status -le 1 ] || { cat $$log; echo "check-views-raw: the derated $$corner view gave status $$status"; exit 1; }; \
+	  grep -q '^check_views: ' $$log || { cat $$log; echo "check-views-raw: no result for the derated $$corner view"; exit 1; }; \
+	  echo "check-views-raw: the derated $$corner view before alignment: $$(tail -n 1 $$log | sed 's/^check_views: //')"; \
+	  grep '^  setup \|^  hold ' $$log; \
 	done
 
 # Small views with a known fault each, from tests/cases/views_bad: README.rst there says
@@ -159,9 +197,23 @@ check-views-bad:
 	  done < <(tail -n +2 $$expect); \
 	  echo "$$name: exit $$status as expected"; \
 	done
+	@work=$$(mktemp -d); trap 'rm -rf $$work' EXIT; \
+	python3 scripts/align_view.py --view $(VIEWS_BAD)/hold_optimistic.lib --reference $(VIEWS_BAD)/reference.json \
+	  --out $$work/aligned.lib > $$work/align.txt || { cat $$work/align.txt; exit 1; }; \
+	python3 scripts/check_views.py --lib $$work/aligned.lib --reference $(VIEWS_BAD)/reference.json \
+	  --sdc $(VIEWS_BAD)/load.sdc --pending /dev/null > $$work/check.txt \
+	  || { cat $$work/align.txt $$work/check.txt; echo "hold_optimistic, aligned: the check fails"; exit 1; }; \
+	echo "hold_optimistic, aligned: exit 0 as expected"; \
+	python3 scripts/align_view.py --view $(VIEWS_BAD)/hold_slope.lib --reference $(VIEWS_BAD)/reference.json \
+	  --out $$work/aligned.lib > $$work/align.txt || { cat $$work/align.txt; exit 1; }; \
+	python3 scripts/check_views.py --lib $$work/aligned.lib --reference $(VIEWS_BAD)/hold_slope.json \
+	  --sdc $(VIEWS_BAD)/load.sdc --pending /dev/null > $$work/check.txt; status=$$?; \
+	[ $$status = 1 ] && grep -q '^FAIL a hold rise (clk)' $$work/check.txt \
+	  || { cat $$work/align.txt $$work/check.txt; echo "hold_slope, aligned: exit $$status, not 1 on its hold arcs"; exit 1; }; \
+	echo "hold_slope, aligned: exit 1 as expected at 40 ps"
 
 # CONSTRAINTS BY MODE
-$(VIEW_BASE)_%.sdc: $(VIEW_BASE).spef $(HANDOFF_CONSTRAINTS) flow/views.tcl
+$(VIEW_BASE)_%.sdc: $(VIEW_BASE).spef $(HANDOFF_CONSTRAINTS) $(HANDOFF_REVISION) flow/views.tcl
 	$(call views_run,constraints,sdc_$*,VIEW_MODE=$* VIEW_SDC=$(HANDOFF_SDC_DIR)/$*.sdc,$@)
 
 # README
@@ -170,10 +222,10 @@ define HANDOFF_README
 almandine_iotlb views, $(STEPPING)
 =================================
 
-These are the views of the routed almandine_iotlb block of stepping $(STEPPING), which
+These are the views of the routed almandine_iotlb block of revision $(STEPPING), which
 ``make handoff LAYOUT=$(LAYOUT) STEPPING=$(STEPPING)`` wrote from the layout in
 ``$(LAYOUT)``. The block is one flat level in ASAP7 with 24 fakeram_256x128 SRAMs.
-Its clocks are clk (833 ps) and ring_clk (4 ns).
+Its clocks are clk ($(HANDOFF_PERIOD) ps) and ring_clk (4 ns).
 
 Views
 =====
@@ -197,9 +249,24 @@ How they were made
 
 - Each timing view comes from a router session of its own, with only that corner's
   libraries loaded, the extracted wires and the function mode's constraints with
-  clocks propagated, and the block's own timing for the comparison from another such
-  session. The constraints were a copy without set_driving_cell, so that the
-  clock port's driver is not counted into every arc. The SDC files keep the drivers.
+  clocks propagated. The constraints were a copy without set_driving_cell, so that
+  the clock port's driver is not counted into every arc. The SDC files keep the drivers.
+- The router's model writer leaves two kinds of arc wrong, and both are mended after
+  it. The clock-to-output and clock-tree arcs come without the block's derates, so
+  scripts/derate_view.py scales them by the derates, since every cell and net on them
+  has the same one. The writer also misses some input paths (a full adder's arc from
+  its CON output to its SN output), so a hold arc could come out below the block's own
+  requirement and a setup arc above it. scripts/align_view.py therefore moves every
+  setup and hold table by one constant, so that at ideal port transitions it equals
+  the block's own timing of the same paths at the same corner, from another such
+  session. The shape of each table over the transitions stays the writer's. Every
+  table's move is listed in moves_ss.txt, _tt.txt and _ff.txt in handoff_work.
+- Each view was then compared with the block's own timing at the same corner (make
+  check-views): every port arc at the SDC's output load, once at ideal port
+  transitions and once with $(VIEW_TRANSITION) ps on every port, clocks included. The
+  second comparison takes nothing from the alignment. No arc may differ by more than
+  3 ps either way. The results are check_views_ss.txt, _tt.txt and _ff.txt in
+  handoff_work and in handoff_work/transition_$(VIEW_TRANSITION)ps.
 - The SDC files are the mode constraints as the router read them behind the clock tree.
   Port budgets refer to the register nearest the mean clock arrival at SS and FF, as in
   the layout flow.
@@ -211,20 +278,11 @@ Estimates and limits
 
 - The SRAM has a typical view only. Every view uses it, with the SDC's derate of 10%
   either way, so arcs through the SRAMs are estimates at every corner.
-- Every arc carries the block's derates (5% on cells and nets, late and early). The
-  router writes the setup and hold arcs with them, and the clock-to-output and
-  clock-tree arcs without; scripts/derate_view.py scales those by the derates, since
-  every cell and net on them has the same one. Transitions are not derated.
-- Each view was compared with the router's timing of the routed block at the same
-  corner (make check-views): every port arc at ideal port transitions and the SDC's
-  output load. The results are check_views_ss.txt, _tt.txt and _ff.txt in
-  handoff_work. Arcs over the 3 ps tolerance are listed there; the ones that the
-  project holds open are named in signoff/pending (view_hold_arcs, view_setup_arcs).
-- The hold arcs of some lookup and walker-fill address inputs are optimistic, by up
-  to 13 ps at SS on the A0 layout: their earliest paths run through a full adder's
-  arc from its CON output to its SN output, which the model writer does not follow.
-  Time those inputs' hold with the listed differences added, or flat with the
-  netlist and SPEF.
+- Every arc carries the block's derates (5% on cells and nets, late and early), and
+  the chip adds none of its own. Transitions are not derated.
+- Arcs were compared at two port transitions only. Elsewhere in a setup or hold table
+  the writer's shape, moved by its difference at ideal transitions, is assumed to hold.
+- The clock uncertainty is left out of every arc, because the chip applies its own.
 - The resets (rst_n, ring_rst_n) are timed in the block under a maximum delay from an
   unclocked port; their arcs in the views are not compared.
 - scan_en has no arcs, because the function mode holds it low. Inputs that drive only
@@ -232,7 +290,7 @@ Estimates and limits
 endef
 
 $(HANDOFF_DIR)/README.rst: export HANDOFF_TEXT = $(HANDOFF_README)
-$(HANDOFF_DIR)/README.rst: $(HANDOFF_STAMP) tools/views.mk
+$(HANDOFF_DIR)/README.rst: $(HANDOFF_STAMP) tools/views.mk constraints/revisions.txt
 	@mkdir -p $(@D)
 	@printf '%s\n' "$$HANDOFF_TEXT" > $@
 	@echo "handoff: README.rst"
