@@ -16,6 +16,8 @@ export SET_RC_TCL ?= flow/rc.tcl
 # 0.64 um width and their M5 pads off an even multiple of the 24 nm minimum width.
 export SRAM_GRID_VIA_COLUMNS ?= 5
 export SRAM_GRID_CUT_PITCH ?= 0.110
+# Rail stacks over the channel mouths in the band, 1 to keep them
+export BAND_MOUTH_STACKS ?= 0
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60

@@ -10,6 +10,11 @@ PNR_DIR := build/c0/pnr
 PNR_PICTURE := runs/almandine_iotlb_c0_placement.png
 PNR_GRID_PICTURE := runs/almandine_iotlb_c0_grid.png
 
+# POWER GRID
+# At 1.4 GHz the tree's leaves and gates at the channel mouths drew the worst drop, so
+# the channels' rail stacks run on through the band.
+export BAND_MOUTH_STACKS := 1
+
 # PLACEMENT
 # Placement makes room for wires where global routes crowd, which took the overflow
 # at the top mouth of bank 3's channel from 44 to 38 tracks (layout run 44 and a trial
@@ -22,10 +27,16 @@ export PLACE_ARGS := -routability_driven
 # the same terms put on every input path, left the port inputs 33 to 40 ps short.
 # SLVT tree cells 100 um apart roughly halve the latency (140 um left clock wires at
 # 101 ps on run 44), and ICGx4 SLVT gates shorten the branch below each gate, whose
-# enable check (cmd_valid into the queue) came 90 ps ahead of the leaves.
-export CTS_BUF_LIST := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# enable check (cmd_valid into the queue) came 90 ps ahead of the leaves. BUFx16f stays
+# at the root only: inside the tree, clusters of them at the channel mouths drew the
+# worst static drop (3.21% on VSS, run 45).
+export CTS_BUF_LIST := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF := BUFx16f_ASAP7_75t_SL
 export CTS_BUF_DISTANCE := 100
+
+# Sign-off read the routed clock wires about 6% slower than the flow (91.8 ps where the
+# flow had 86.5 on run 45), so the tree and its later splits aim at 75 ps.
+export CLOCK_SLEW_LIMIT := 75
 export CLOCK_GATE_CELL := ICGx4_ASAP7_75t_SL
 
 # The SRAM side of e2 to e3 gets a larger advance, and the slot copies, which start

@@ -186,11 +186,17 @@ for {set column [expr {$core_x0 + $strap_width / 2}]} {$column <= $core_x1} {set
 }
 
 # The band's first and last rows are cut at the SRAMs' halo, so the channel columns reach 1 um into it.
+# A revision whose clock tree draws more current at the mouths may run them through the
+# band (BAND_MOUTH_STACKS 1).
 foreach channel $floorplan(channels) {
   lassign $channel x0 x1
   foreach centre [list [expr {$x0 + 0.25 * ($x1 - $x0)}] [expr {$x0 + 0.75 * ($x1 - $x0)}]] {
     set pair [strap_pair_near $centre]
-    lappend keep [concat $pair [expr {$core_y0 - 1}] [expr {$band_y0 + 1}]] [concat $pair [expr {$band_y1 - 1}] [expr {$core_y1 + 1}]]
+    if {$::env(BAND_MOUTH_STACKS)} {
+      lappend keep [concat $pair [expr {$core_y0 - 1}] [expr {$core_y1 + 1}]]
+    } else {
+      lappend keep [concat $pair [expr {$core_y0 - 1}] [expr {$band_y0 + 1}]] [concat $pair [expr {$band_y1 - 1}] [expr {$core_y1 + 1}]]
+    }
   }
 }
 

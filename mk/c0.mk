@@ -1,6 +1,6 @@
 # REVISION C0
 # C0's layout is the A0 flow run with REVISION=C0 (flow/config_C0.mk) in build/c0/pnr.
-C0_THREADS ?= 8
+C0_THREADS ?= 6
 C0_LAYOUT_MAKE = $(MAKE) --no-print-directory -f tools/pnr.mk REVISION=C0 NUM_CORES=$(C0_THREADS)
 
 c0-place: $(C0_SYNTH_NETLIST)
