@@ -6,8 +6,9 @@ Rows 1 to 11 come from the first review of the plan, rows 12 to 15 from a
 second review, rows 16 to 21 from the design decisions and the writing
 of the Design and Interface Specifications, rows 22 to 26 from the review
 of the power-grid revision after sign-off run 04, rows 27 to 30 from the
-review of the spare cells and revision B1, and row 31 from the review of
-release 1.1. In the last column, every test or run has passed unless the
+review of the spare cells and revision B1, row 31 from the review of
+release 1.1, and rows 32 to 35 from the review of revision C0 (its findings
+21 to 24). In the last column, every test or run has passed unless the
 row says "open", in which case the reason
 follows.
 
@@ -304,3 +305,53 @@ follows.
      - own checks ``check-views`` (every view of A0, B0 and B1),
        ``check-views-raw`` (the underated views must fail) and
        ``check-views-bad``
+   * - 32
+     - At 714 ps the port input paths miss by 40 to 67 ps (``cmd_data[20]``
+       -49.6, ``wf_valid`` -67.1, ``lk0_req_iova[52]`` -58.5, ``cmd_valid``
+       into a queue clock gate -40.1, rescaled from A0). The reference and
+       the capture each carry 5% of a 277 to 660 ps tree, and hold repair
+       pads the same paths with about 170 ps of buffers at FF.
+     - high
+     - A shallower tree of SLVT cells 100 um apart, ICGx4 SLVT clock gates
+       so that the queue's gates sit nearer their leaves, port registers
+       within 30 ps of the mean, and 4 ps of hold margin. Each input class
+       is budgeted with its derate and hold-padding terms (Design
+       Specification, section Revision C0).
+     - C0 layout runs 43 (A0's tree at 714 ps, inputs -33 to -40 ps, gate
+       -47.7 ps) and 45 onwards (every class met); class report per
+       stage (``make c0-classes``); sign-off slack and port skew on C0
+   * - 33
+     - C0 built from the frozen RTL drops B1's CONTROL bit 1, so lookups
+       behind the cursor can hit during a sweep on a C0 part.
+     - high
+     - C0 is the frozen RTL with B1's patches, judged by B1's patched bench
+       and model, which are locked; equivalence against B1's patched RTL;
+       B1's crossing listed by its RTL names.
+     - C0 sign-off bench, coverage and mutants at 0.714 ns (``make
+       c0-bench``, ``make c0-mutants``); ``make equiv-c0``; the whole C0
+       sign-off runs every bench run, the sweep phases with the bit set
+       included, on the routed netlist (gatesim)
+   * - 34
+     - e2 to e3 sits at the limit at 714 ps. The SRAM advance helps only the
+       SRAM side, and the slot side starts at the bank's slot copies, which
+       A0's tree clocks last (674 ps); the copy to ``usable`` path was 754 ps
+       in synthesis.
+     - medium-high
+     - Budgeted by startpoint. The tree asks the SRAMs for 85 ps (flag at
+       110 ps, at least 30 ps at FF) and the slot copies for 25 ps of
+       advance. The pre-decoded slot terms stay in reserve, unused.
+     - C0 class report, classes ``e2 to e3, from SRAM read data`` and
+       ``from slot copy``, at placement, tree and final; SRAM advance at SS
+       and FF in the flow's report and the own measures
+   * - 35
+     - 833 ps was fixed in the mode files, the simulation rules, the bench
+       default, ``design.json`` and the view rules, so C0 would be repaired,
+       simulated and traced at 1.2 GHz and only sign-off's period check
+       would say so.
+     - medium
+     - One revision table, ``constraints/revisions.txt``, read by every
+       mode file, the bench and workload rules, the drop analysis and the
+       view rules; C0's description holds 0.714 ns clocks.
+     - A0's synthesized netlist and hand-off func SDC regenerated from the
+       table equal release 1.1's; every C0 bench log prints ``clk 0.714
+       ns``; C0's written SDC has a 714 ps ``clk``

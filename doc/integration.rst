@@ -618,3 +618,25 @@ For the chip, B1 differs from B0 in two ways:
   answers as B0 until software sets it.
 - While it is set, a MISS may carry the tag, epoch and data of the hit it
   replaces. Requesters must not use the data of a MISS.
+
+C0 Speed Grade
+==============
+
+C0 is the 1.4 GHz part. It is laid out afresh, but it keeps A0's outline,
+ports, pins, pin order and abstract pin plan, so it takes A0's place in the
+processor's floorplan unchanged. Its function and registers are B1's,
+CONTROL bit 1 included. The chip takes C0's own GDS, netlist, SPEF, Liberty
+and SDC views (``make handoff-c0``).
+
+For the chip, C0 differs from A0 and B1 in these ways:
+
+- ``clk`` runs at 714 ps. Every port budget keeps its share of the period:
+  lookup 286 ps, walker fill 250 ps, command and completion 357 ps. The
+  ring and scan clocks are unchanged.
+- The hold uncertainty is 10 ps and the transition limit 90 ps, as in B0
+  and B1.
+- The tree is shallower than A0's, so the insertion delay that the chip
+  balances against is smaller. It is to be taken from C0's own views, never
+  from A0's.
+- The SRAMs are budgeted at 4.67 mW each (4 mW at 1.2 GHz scaled by
+  frequency), and the drop limit of 2.5% per rail holds at that power.

@@ -1243,6 +1243,178 @@ with that of B0. The hold-buffer area and the SLVT share are held to the
 limits of Block Implementation Specification, section Targets.
 
 
+Revision C0
+===========
+
+C0 is the 1.4 GHz speed grade. It is laid out afresh at a 714 ps ``clk``
+and drops into A0's place: the same outline (211.464 um by 317.25 um), ports,
+pins and pin order. Its function is B1's, so the RTL, model and bench are
+the committed ones with B1's patches, applied to a copy in ``build/c0/src``
+together with any patch of C0's own in ``c0/`` (there is none). It is built
+to the block's margins after B0 from the start.
+
+Revision table
+--------------
+
+The period, the hold uncertainty and the transition limit of each revision
+stand once, in ``constraints/revisions.txt``. Every mode file, the bench and
+workload runs, the drop analysis and the view rules read it, so nothing in C0
+is timed, repaired or simulated at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - revision
+     - ``clk`` (ps)
+     - hold uncertainty (ps)
+     - transition (ps)
+   * - A0
+     - 833
+     - 5
+     - 120
+   * - B0, B1
+     - 833
+     - 10
+     - 90
+   * - C0
+     - 714
+     - 10
+     - 90
+
+The port budgets keep their shares of the new period: lookup 286 ps, fill
+250 ps, command and completion 357 ps. The ring and scan clocks are A0's.
+The SRAM power is 4.67 mW per macro, 4 mW at 1.2 GHz scaled by frequency.
+
+The layout is the A0 flow run with ``REVISION=C0`` in ``build/c0``, with the
+settings of ``flow/config_C0.mk`` over A0's. The outline is not derived from
+the cell area as A0's was. The core width is frozen at A0's 207.144 um,
+which sets every other figure of the floorplan to A0's.
+
+Port paths at 714 ps
+--------------------
+
+A port's input delay counts from the mean clock arrival at the registers,
+late-derated, and the capture register is early-derated. With a tree of
+latency L the port loses about 0.1 L of setup at SS. The same derates make
+the capture late and the reference early at FF, so hold repair pads every
+input path by about 0.1 L (at FF) plus the 10 ps hold uncertainty and the
+flow's margin, and that padding costs its SS delay again in setup.
+
+A0's tree gave sink latencies of 503 to 575 ps at SS on C0's first layout
+(layout run 43). The input classes missed by 33 to 40 ps there, and each
+worst input path carried three to five hold buffers (100 to 155 ps at SS).
+The terms of the worst input path of each class, on run 43 and on C0's
+layout (run 46), are these (ps at SS, from the flow's class report):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - class
+     - run
+     - reference (late)
+     - capture (early)
+     - hold buffers
+     - other data
+     - slack
+   * - ``lk1_req_*``
+     - 43
+     - 576
+     - 516
+     - 155
+     - 215
+     - -38.9
+   * - ``wf_*``
+     - 43
+     - 576
+     - 494
+     - 101
+     - 271
+     - -40.1
+   * - ``cmd_*``
+     - 43
+     - 576
+     - 484
+     - 101
+     - 140
+     - -32.8
+   * - ``lk0_req_*``
+     - 46
+     - 384
+     - 327
+     - 98
+     - 220
+     - +11.5
+   * - ``lk1_req_*``
+     - 46
+     - 378
+     - 328
+     - 117
+     - 212
+     - +9.8
+   * - ``wf_*``
+     - 46
+     - 378
+     - 326
+     - 0
+     - 343
+     - +9.9
+   * - ``cmd_*``
+     - 46
+     - 377
+     - 341
+     - 154
+     - 114
+     - +11.0
+
+The slack is the period less the port's share, plus capture less
+reference, less the data delay, the setup time and the 25 ps uncertainty.
+
+Clock tree
+----------
+
+The tree is the first lever. C0 builds it of SLVT buffers at most 100 um
+apart, where A0's are LVT at 60 um, with BUFx16f at the root only, which
+gave register latencies of 309 to 413 ps at SS on run 46 (mean 350 ps,
+against 536 ps with A0's tree). The clock gates take the ICGx4 SLVT cell in
+place of the RTL's ICGx1, so that less of the tree hangs below each gate:
+the queue's gates, whose enables come from ``cmd_valid``, were clocked 90 ps
+ahead of their leaves with the RTL's cell, and their enable check was the
+worst path of run 43 (-47.7 ps). Port registers are held within 30 ps of
+the mean arrival as in A0. Sign-off read routed clock wires about 6% slower
+than the flow, so the tree and its later splits aim at 75 ps, and an ECO
+stage on the routed database resizes the drivers of any clock net still
+over 80 ps (clock buffers along the tree's sizes, clock gates from ICGx4 to
+ICGx5), with the data paths, hold and setup repaired where they miss.
+
+The second lever is the e2 to e3 cycle, budgeted by its startpoint. The SRAM
+side takes a larger advance: the tree asks 85 ps at SS (A0 65), the flow's
+upper flag moves to 110 ps, and at least 30 ps stays at FF. The slot copies,
+which start the slot side and which no advance helps, are asked 25 ps early,
+taken from the slot-copy writes, which had over 60 ps to spare. On run 46
+the SRAMs were 82 ps ahead at SS (at most 105 ps, at least 40 ps at FF), and
+e2 to e3 met by 15.5 ps from the SRAMs and by 8.7 ps from the slot copies.
+The pre-decoded slot terms of the review were not needed.
+
+Hold margin and routing
+-----------------------
+
+The flow's hold slack matched sign-off's at FF on A0 and B0, so C0 repairs
+hold with 4 ps of margin over the 10 ps uncertainty instead of 10 ps, which
+takes padding off every input path. Placement is routability-driven. The
+repair at global route puts about 3,000 cells into the channels, and routing
+only the nets it touched left 38 to 44 tracks of overflow at the top mouth
+of bank 3's channel. C0 routes every net again after the repair, which left
+one to four tracks.
+
+At 1.4 GHz the tree's leaf buffers and gates at the channel mouths drew the
+worst static drop (3.21% on VSS with BUFx16f inside the tree, run 45), so
+C0 keeps the channels' rail stacks through the band, over the mouths, and
+uses BUFx16f at the tree's root only (1.86% on VDD and 2.43% on VSS in the
+own analysis of run 46's settings).
+
+
 Models
 ======
 
