@@ -3,7 +3,7 @@
 #   make handoff                          A0, from build/pnr
 #   make handoff-b0                       B0, from build/b0 with the constraints of constraints/b0
 #   make handoff-b1                       B1, from build/b1 with B0's constraints
-#   make handoff-c0                       C0, from build/c0/pnr with the constraints of constraints/c0
+#   make handoff-c0                       C0, from build/c0/eco with the constraints of constraints/c0
 #   make handoff LAYOUT=DIR STEPPING=B0   any routed folder that holds 9_final.odb and 9_final.gds
 # The layout is taken as it stands. No rule here has a layout file as a prerequisite,
 # because pnr.mk's stamps would then redo stages on any new constraint.
@@ -11,7 +11,7 @@
 LAYOUT ?= $(PNR_DIR)
 STEPPING ?= A0
 B0_LAYOUT ?= $(or $(B0_DIR),build/b0)
-C0_LAYOUT ?= build/c0/pnr
+C0_LAYOUT ?= build/c0/eco
 VIEWS_THREADS ?= 2
 
 HANDOFF_DIR = $(LAYOUT)/handoff
