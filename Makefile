@@ -89,15 +89,42 @@ signoff: gds
 	  $(MAKE) check-lef-pins LAYOUT=$(B0_DIR) || status=1; \
 	  $(MAKE) handoff-b1 || status=1; \
 	  $(MAKE) check-lef-pins LAYOUT=$(B1_DIR) || status=1; \
+	  $(MAKE) c0-route c0-eco || status=1; \
+	  $(MAKE) signoff-c0 || status=1; \
+	  $(MAKE) handoff-c0 || status=1; \
+	  $(MAKE) check-lef-pins LAYOUT=$(C0_ECO_DIR) || status=1; \
 	  exit $$status
 
+# Sign-off's drc judges a draw of the die's windows in each run. At a release the drc
+# check runs alone on A0's and C0's final layouts with four further draws, each in its
+# own folder.
+DRC_SEEDS ?= 1 2 3 4
+drc-draws:
+	@status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(CHECK_JOBS) --out build/drc_a0_seed$$seed || status=1; \
+	  signoff run $(C0_SIGNOFF_CONFIG) --only drc --seed $$seed -j $(CHECK_JOBS) --out build/drc_c0_seed$$seed || status=1; \
+	done; exit $$status
+
 # CONTINUOUS INTEGRATION
+# C0 runs its flow through detailed routing and is judged on that layout, before the
+# ECO stage, which make signoff adds.
 ci: signoff-bench signoff-mutants sim-reset sim-reset-bad synth
 	$(MAKE) pnr-route pnr-final
 	$(MAKE) signoff-early equiv
 	$(MAKE) -k $(OWN_CHECKS)
+	$(MAKE) ci-c0
 
-.PHONY: all check-targets check-targets-bad check-flow check-flow-bad own-checks signoff signoff-bench signoff-mutants signoff-early ci
+C0_CI_LAYOUT := build/c0/pnr
+ci-c0: c0-bench c0-synth
+	$(MAKE) c0-route
+	$(MAKE) signoff-early-c0
+	$(MAKE) -k equiv-c0 $(C0_OWN_CHECKS) C0_LAYOUT=$(C0_CI_LAYOUT)
+
+signoff-early-c0:
+	signoff run $(C0_SIGNOFF_CONFIG) --early $(C0_CI_LAYOUT)/5_place.def -j $(CHECK_JOBS) --out build/signoff_early_c0
+
+.PHONY: all check-targets check-targets-bad check-flow check-flow-bad own-checks signoff signoff-bench signoff-mutants signoff-early ci \
+  ci-c0 signoff-early-c0 drc-draws
 
 # The layout starts from the synthesized netlist, which a clean checkout builds first.
 $(PNR_DIR)/stamps/floorplan: $(SYNTH_NETLIST)

@@ -168,6 +168,12 @@ take_cells a0_cells
 # A round repairs on the parasitics at hand, routes what it touched and extracts again.
 # Another round follows while a limit or slack still misses.
 set ladder [lmap cell $::env(CTS_BUF_LIST) { regsub {_ASAP7_75t_\w+$} $cell "" }]
+# A stage may also let clock gates grow, along ECO_GATE_LADDER (empty in B0, which
+# resizes clock buffers alone).
+set gate_ladder {}
+if {[info exists ::env(ECO_GATE_LADDER)]} {
+  set gate_ladder $::env(ECO_GATE_LADDER)
+}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   array unset round_cells
   take_cells round_cells
@@ -192,15 +198,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
       if {!$over || $driver eq ""} continue
       set master [[$driver getMaster] getName]
-      if {![regexp {^(.*)(_ASAP7_75t_\w+)$} $master -> size flavour] || [set step [lsearch $ladder $size]] < 0} {
+      set sizes [expr {[string match ICG* $master] ? $gate_ladder : $ladder}]
+      if {![regexp {^(.*)(_ASAP7_75t_\w+)$} $master -> size flavour] || [set step [lsearch $sizes $size]] < 0} {
         puts "eco: clock net [$net getName] is over the aim, but its driver $master cannot be resized"
         continue
       }
-      if {$step == [llength $ladder] - 1} {
+      if {$step == [llength $sizes] - 1} {
         puts "eco: clock net [$net getName] is over the aim with its driver at the largest size"
         continue
       }
-      replace_cell [get_cells [lookup_pin [$driver getName]]] [lindex $ladder [expr {$step + 1}]]$flavour
+      replace_cell [get_cells [lookup_pin [$driver getName]]] [lindex $sizes [expr {$step + 1}]]$flavour
       incr resized
     }
     puts "eco: round $round, clock pass $pass, $resized clock buffers resized"

@@ -3,7 +3,9 @@
 # a folder of their own beside the layout's. No rule names a layout file as a
 # prerequisite, which would let make restart the layout flow through its stamps, so a
 # missing file fails in the check. Another layout folder is judged with C0_LAYOUT=FOLDER.
-C0_LAYOUT ?= build/c0/pnr
+C0_LAYOUT ?= build/c0/eco
+# The global-route overflow is the layout flow's, from the folder the ECO started from.
+C0_FLOW_LAYOUT ?= build/c0/pnr
 C0_CHECKS_DIR ?= build/c0/checks/$(notdir $(C0_LAYOUT))
 C0_LIMITS := signoff/$(TOP)_c0.limits.toml
 C0_CHECK_THREADS ?= 4
@@ -48,8 +50,8 @@ signoff-c0: build/c0/src/.done
 c0-check-flow:
 	@mkdir -p $(C0_CHECKS_DIR)
 	@rm -f $(C0_CHECKS_DIR)/overflow.rpt
-	-@$(MAKE) --no-print-directory -f tools/pnr.mk REVISION=C0 PNR_DIR=$(C0_LAYOUT) \
-	  PNR_OVERFLOW=$(C0_CHECKS_DIR)/overflow.rpt -o $(C0_LAYOUT)/7_grt.odb $(C0_CHECKS_DIR)/overflow.rpt
+	-@$(MAKE) --no-print-directory -f tools/pnr.mk REVISION=C0 PNR_DIR=$(C0_FLOW_LAYOUT) \
+	  PNR_OVERFLOW=$(C0_CHECKS_DIR)/overflow.rpt -o $(C0_FLOW_LAYOUT)/7_grt.odb $(C0_CHECKS_DIR)/overflow.rpt
 	python3 scripts/check_flow.py --reports $(C0_LAYOUT)/reports --pending signoff/pending \
 	  --overflow $(C0_CHECKS_DIR)/overflow.rpt --overflow-max $(C0_OVERFLOW_MAX)
 

@@ -4,7 +4,7 @@ design = "c0/design.json"
 # C0 keeps A0's outline and grid, so A0's feed points serve. Another layout folder is
 # judged with -D c0=FOLDER.
 [vars]
-c0 = "build/c0/pnr"
+c0 = "build/c0/eco"
 
 [files]
 synth = "build/c0/synth/almandine_iotlb.v"
