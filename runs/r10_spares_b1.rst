@@ -314,3 +314,39 @@ at FF, every net over the SRAMs under 90 ps, no router DRC or antenna
 violation, and every spare flop's clock free of clock gates. The release
 run went on to write the hand-off views; those of B1 had not finished when
 this record was written.
+
+What cells_added counts
+-----------------------
+
+B1's release run (sign-off run 17) reads ``cells_added`` as 3, as run 12
+did. The frozen check does not take this figure from the layout's instance
+list. It counts a cell only when at least one of its pins is on a net, and
+leaves out physical cells (fill, taps and decaps). A cell that hangs on no
+net in the start netlist is therefore missing from the start's count, and
+reads as added once the ECO wires it.
+
+The instance lists that the check wrote for B0 and B1 (586,605 instances
+each, with master, place and orientation) are identical, and the COMPONENTS
+sections of B0's and B1's ``9_final.def`` have the same MD5 sum
+(e73bc9e8...). In the check's netlists, exactly three cells go from no
+connection in B0 to a connection in B1:
+
+====================  ===================  ===============  ====================  =========================
+Instance              Master               Place (um)       Net in B1             Load
+====================  ===================  ===============  ====================  =========================
+``spare_g00_tiehi0``  TIEHIx1_ASAP7_75t_R  81.594, 9.180    ``b1_g00_tie_high``   ``spare_g00_aoi0`` B2
+``spare_g23_tiehi0``  TIEHIx1_ASAP7_75t_R  34.182, 136.350  ``b1_g23_tie_high``   ``spare_g23_aoi0`` B2
+``spare_g43_tiehi0``  TIEHIx1_ASAP7_75t_R  29.052, 75.330   ``b1_g43_tie_high``   ``spare_g43_aoi0`` B2
+====================  ===================  ===============  ====================  =========================
+
+These are the 3 TIEHI of the plan's 62 spare cells. A group's TIEHI drives
+nothing in A0 and B0, because no spare input is held high until an ECO
+needs one. The other spare cells count in B0 already: their inputs are on
+the group's TIELO net, which the TIELO drives.
+
+The figure does not weaken the metal-only claim. All three cells stand in
+B0 with the same master and place, ``base_layers`` found no change, and
+``cells_removed``, ``cells_resized`` and ``cells_moved`` read 0. Note that
+``cells_added`` of any ECO on spare cells counts every cell that had no
+connected pin before the ECO, so the figure is not a count of new instances
+and must not be bounded as one.
