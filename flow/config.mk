@@ -18,6 +18,8 @@ export SRAM_GRID_VIA_COLUMNS ?= 5
 export SRAM_GRID_CUT_PITCH ?= 0.110
 # Rail stacks over the channel mouths in the band, 1 to keep them
 export BAND_MOUTH_STACKS ?= 0
+# Channel stack pairs moved inside the channel where a strap of theirs is over an SRAM, 1 to move
+export CHANNEL_STACKS_INSIDE ?= 0
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60

@@ -14,6 +14,10 @@ PNR_GRID_PICTURE := runs/almandine_iotlb_c0_grid.png
 # At 1.4 GHz the tree's leaves and gates at the channel mouths drew the worst drop, so
 # the channels' rail stacks run on through the band.
 export BAND_MOUTH_STACKS := 1
+# Sign-off read 2.504% on VSS at a leaf buffer on the east side of bank 1's channel (run
+# 46), whose channel had a single VSS column: the other pair's VSS strap stands over the
+# SRAM, where its stacks are dropped.
+export CHANNEL_STACKS_INSIDE := 1
 
 # PLACEMENT
 # Placement makes room for wires where global routes crowd, which took the overflow

@@ -188,10 +188,22 @@ for {set column [expr {$core_x0 + $strap_width / 2}]} {$column <= $core_x1} {set
 # The band's first and last rows are cut at the SRAMs' halo, so the channel columns reach 1 um into it.
 # A revision whose clock tree draws more current at the mouths may run them through the
 # band (BAND_MOUTH_STACKS 1).
+# The pair nearest a quarter of the channel can have one strap over an SRAM, where its
+# stacks are dropped (bank 1's east VSS column on this floorplan). A revision may move
+# such a pair by half a pitch, so that both nets keep a column in the channel
+# (CHANNEL_STACKS_INSIDE 1).
 foreach channel $floorplan(channels) {
   lassign $channel x0 x1
   foreach centre [list [expr {$x0 + 0.25 * ($x1 - $x0)}] [expr {$x0 + 0.75 * ($x1 - $x0)}]] {
     set pair [strap_pair_near $centre]
+    if {$::env(CHANNEL_STACKS_INSIDE)} {
+      set shift [expr {$strap_pitch / 2}]
+      if {[lindex $pair 1] > $x1} {
+        set pair [list [expr {[lindex $pair 0] - $shift}] [expr {[lindex $pair 1] - $shift}]]
+      } elseif {[lindex $pair 0] < $x0} {
+        set pair [list [expr {[lindex $pair 0] + $shift}] [expr {[lindex $pair 1] + $shift}]]
+      }
+    }
     if {$::env(BAND_MOUTH_STACKS)} {
       lappend keep [concat $pair [expr {$core_y0 - 1}] [expr {$core_y1 + 1}]]
     } else {

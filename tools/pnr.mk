@@ -77,7 +77,7 @@ $(PNR_DIR)/2_pins.odb: $(PNR_STAMPS)/pins
 	$(call pnr_run,pins)
 
 $(PNR_STAMPS)/pdn: PNR_FORCE $(PNR_DIR)/2_pins.odb
-	$(call pnr_stamp,$(PNR_DIR)/2_pins.odb $(PNR_COMMON) flow/pdn.tcl,$(SRAM_GRID_VIA_COLUMNS) $(SRAM_GRID_CUT_PITCH) $(BAND_MOUTH_STACKS))
+	$(call pnr_stamp,$(PNR_DIR)/2_pins.odb $(PNR_COMMON) flow/pdn.tcl,$(SRAM_GRID_VIA_COLUMNS) $(SRAM_GRID_CUT_PITCH) $(BAND_MOUTH_STACKS) $(CHANNEL_STACKS_INSIDE))
 $(PNR_DIR)/3_pdn.odb: $(PNR_STAMPS)/pdn
 	$(call pnr_run,pdn)
 
