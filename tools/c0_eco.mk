@@ -15,7 +15,7 @@ C0_ECO_SLEW_MARGIN ?= 5
 C0_ECO_HOLD_MARGIN ?= 2
 C0_ECO_SETUP_MARGIN ?= 0
 C0_ECO_ROUNDS ?= 3
-C0_ECO_GATE_LADDER := ICGx4 ICGx5
+C0_ECO_GATE_LADDER := ICGx4 ICGx5 ICGx6p67DC ICGx8DC
 C0_ECO_CONSTRAINTS := $(C0_ECO_SDC) $(C0_ECO_SCAN_SDC) constraints/func.sdc constraints/scan_shift.sdc \
   constraints/almandine_iotlb.sdc constraints/revision.tcl constraints/revisions.txt
 
