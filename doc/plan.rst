@@ -1305,7 +1305,7 @@ A0's tree gave sink latencies of 503 to 575 ps at SS on C0's first layout
 (layout run 43). The input classes missed by 33 to 40 ps there, and each
 worst input path carried three to five hold buffers (100 to 155 ps at SS).
 The terms of the worst input path of each class, on run 43 and on C0's
-layout (run 46), are these (ps at SS, from the flow's class report):
+layout (run 47), are these (ps at SS, from the flow's class report):
 
 .. list-table::
    :header-rows: 1
@@ -1340,33 +1340,33 @@ layout (run 46), are these (ps at SS, from the flow's class report):
      - 140
      - -32.8
    * - ``lk0_req_*``
-     - 46
-     - 384
-     - 327
-     - 98
-     - 220
-     - +11.5
+     - 47
+     - 355
+     - 312
+     - 30
+     - 285
+     - +10.5
    * - ``lk1_req_*``
-     - 46
-     - 378
-     - 328
-     - 117
-     - 212
-     - +9.8
+     - 47
+     - 353
+     - 306
+     - 29
+     - 287
+     - +9.7
    * - ``wf_*``
-     - 46
-     - 378
-     - 326
-     - 0
-     - 343
-     - +9.9
+     - 47
+     - 359
+     - 312
+     - 115
+     - 251
+     - +9.8
    * - ``cmd_*``
-     - 46
-     - 377
-     - 341
-     - 154
-     - 114
-     - +11.0
+     - 47
+     - 353
+     - 342
+     - 174
+     - 106
+     - +15.8
 
 The slack is the period less the port's share, plus capture less
 reference, less the data delay, the setup time and the 25 ps uncertainty.
@@ -1376,7 +1376,7 @@ Clock tree
 
 The tree is the first lever. C0 builds it of SLVT buffers at most 100 um
 apart, where A0's are LVT at 60 um, with BUFx16f at the root only, which
-gave register latencies of 309 to 413 ps at SS on run 46 (mean 350 ps,
+gave register latencies of 276 to 383 ps at SS on run 47 (mean 328 ps,
 against 536 ps with A0's tree). The clock gates take the ICGx4 SLVT cell in
 place of the RTL's ICGx1, so that less of the tree hangs below each gate:
 the queue's gates, whose enables come from ``cmd_valid``, were clocked 90 ps
@@ -1392,9 +1392,9 @@ The second lever is the e2 to e3 cycle, budgeted by its startpoint. The SRAM
 side takes a larger advance: the tree asks 85 ps at SS (A0 65), the flow's
 upper flag moves to 110 ps, and at least 30 ps stays at FF. The slot copies,
 which start the slot side and which no advance helps, are asked 25 ps early,
-taken from the slot-copy writes, which had over 60 ps to spare. On run 46
-the SRAMs were 82 ps ahead at SS (at most 105 ps, at least 40 ps at FF), and
-e2 to e3 met by 15.5 ps from the SRAMs and by 8.7 ps from the slot copies.
+taken from the slot-copy writes, which had over 60 ps to spare. On run 47
+the SRAMs were 92 ps ahead at SS (at most 112 ps, at least 46 ps at FF), and
+e2 to e3 met by 18.4 ps from the SRAMs and by 4.5 ps from the slot copies.
 The pre-decoded slot terms of the review were not needed.
 
 Hold margin and routing
@@ -1411,8 +1411,12 @@ one to four tracks.
 At 1.4 GHz the tree's leaf buffers and gates at the channel mouths drew the
 worst static drop (3.21% on VSS with BUFx16f inside the tree, run 45), so
 C0 keeps the channels' rail stacks through the band, over the mouths, and
-uses BUFx16f at the tree's root only (1.86% on VDD and 2.43% on VSS in the
-own analysis of run 46's settings).
+uses BUFx16f at the tree's root only. On this floorplan the stack pair
+nearest three quarters of bank 1's channel has its VSS strap over the SRAM,
+where its stacks are dropped, so that channel had a single VSS column, and
+sign-off read 2.504% on VSS at its east edge (run 46). C0 moves such a pair
+half a pitch into the channel; the own analysis then read 1.60% on VDD and
+2.37% on VSS (run 47 with its ECO). A0 keeps its grid as released.
 
 
 Models

@@ -35,6 +35,11 @@ Run   Commit   Stage         WNS      TNS      Hold     Overflow  DRC  Area    U
 40    4de8929  detail route  +9.9     0        +12.3    26        0    45,737  71%    Release 1.1
 41    e87e450  detail route  +9.9     0        +12.3    26        0    45,737  71%    Release 1.1: views and release runs
 42    ecda6ee  detail route  +9.9     0        +12.3    26        0    45,737  71%    Release 1.1: views and release runs
+43    a38cb8a  detail route  -47.7    -3,289   +12.2    30        0    46,796  72%    Revision C0
+44    a38cb8a  detail route  +11.0    0        +7.1     44        0    46,556  72%    Revision C0
+45    c0b2c70  detail route  +10.4    0        +6.6     1         0    46,537  72%    Revision C0
+46    a5ba336  detail route  +8.7     0        +6.4     4         0    46,501  72%    Revision C0
+47    3e6654f  detail route  +4.5     0        +7.1     0         0    46,496  72%    Revision C0
 ====  =======  ============  =======  =======  =======  ========  ===  ======  =====  ==========================
 
 Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
@@ -93,3 +98,13 @@ no layout input; both have the DEF of runs 39 and 40 (MD5 93b12ac1...). Run
 on run 41) and 15, 16 and 17 (A0, B0 and B1, on run 42) are release runs.
 Their record is Release 1.1: timing views with the block's derates, and the
 release runs.
+
+Runs 43 to 47 are layouts of revision C0 at 714 ps, in ``build/c0/pnr``
+(record: Revision C0: the 1.4 GHz speed grade). Run 43 is the flow of
+a38cb8a with A0's settings. Run 44 was built from a working copy after
+a38cb8a with settings that no commit holds (140 um tree spacing and
+incremental global routing after the repair; the record names them). Runs
+45, 46 and 47 are the flows of c0b2c70, a5ba336 and 3e6654f as committed,
+and C0's ECO stage and sign-off start from run 47 (run 47's flow figures are
+before the ECO; after it, setup +3.7 ps and hold +7.1 ps). Slack is at 714 ps, and hold uses
+C0's 10 ps uncertainty.

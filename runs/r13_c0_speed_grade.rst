@@ -1,0 +1,160 @@
+Revision C0: the 1.4 GHz speed grade
+====================================
+
+C0 is laid out afresh at a 714 ps ``clk`` in A0's outline, with B1's
+function. This record covers its first layout with A0's settings, the
+levers that closed it, and its sign-off. Every layout here was built from
+the C0 synthesis of commit f16f34c onwards (57,334 cells, estimated 58 ps
+short of 714 ps before layout), with the frozen core width of 207.144 um,
+and every flow figure is at SS for setup and the worse of SS and FF for hold.
+The settings of each layout run are named below, and those of run 47, the
+layout that C0's ECO stage and sign-off start from, are the committed
+``flow/config_C0.mk``.
+
+First layout at 714 ps (run 43)
+-------------------------------
+
+Run 43 is A0's flow and settings at 714 ps. It routed clean with 30 tracks
+of overflow and missed setup by 47.7 ps (TNS -3,289 ps). The class report
+(``make c0-classes``) of the routed layout:
+
+.. code-block:: text
+
+   class                          paths  fail    worst       tns  worst path
+   clock-gate enable from cmd        12    12    -47.7    -545.5  cmd_valid -> u_queue.gen_entry[0].u_gate.u_icg
+   input wf                         362    37    -40.1    -468.2  wf_iova[46] -> u_fill.head[161]
+   input lk1                        221    61    -38.9    -903.5  lk1_req_iova[39] -> u_lk1.skid[103]
+   input lk0                        219    58    -38.4    -811.6  lk0_req_iova[50] -> u_lk0.head[104]
+   input cmd                       1471    58    -32.8    -538.6  cmd_data[76] -> u_queue.gen_entry[1].word[76]
+   e2 to e3, from slot copy          23     1    -13.0     -13.0  u_bank1.g_slot[3].desc[37] -> u_bank1.u_tlb_way2.clear
+   input scan                         4     1     -8.4      -8.4  scan_in[1] -> u_bank2.g_slot[7].desc[40]
+   e2 to e3, from SRAM read data     31     0     +0.3       0.0  u_bank1.u_tlb_way1.u_sram.u_macro -> u_bank1.u_tlb_way1.clear
+
+Every other class met, the e0 to e1 grant by 53.6 ps, e3 to e4 by 21.3 ps,
+the counters by 12.5 ps. The registers' clock arrived 503 to 575 ps after
+the edge at SS (mean 536), the SRAMs' 444 to 479 ps. Each worst input path
+carried three to five hold buffers (101 to 155 ps at SS), placed there
+because the same derates that cost setup make the capture late and the
+reference early at FF. The queue's clock gates were clocked about 90 ps
+before the leaves behind them, so ``cmd_valid`` had that much less time to
+reach their enables than to reach a register.
+
+Levers
+------
+
+The tree was tried first, at the tree stage on run 43's placement, one
+setting at a time (builder's latency range, and the flow's worst slack after
+the tree's repair, which moves by some 20 ps from one try to the next):
+
+==========================================  ============  ==========
+tree                                        latency (ps)  worst (ps)
+==========================================  ============  ==========
+A0's (LVT, 60 um)                           404 to 487    -15.5
+SLVT, 60 um                                 365 to 439    -30.4
+SLVT, 100 um                                215 to 296    -24.7
+SLVT, 60 um, SRAMs 85 ps, slot copies 25    305 to 402    -1.6
+SLVT, 140 um, SRAMs 85 ps, slot copies 25   183 to 286    +3.4
+SLVT, 100 um, as above, ICGx4 SLVT gates    200 to 293    +1.6
+==========================================  ============  ==========
+
+The distance between tree cells set the depth (15 to 19 levels at 60 um, 5
+to 9 at 140 um). Run 44 took SLVT cells 140 um apart, ICGx4 SLVT gates,
+85 ps of SRAM advance and slot copies 25 ps early, with 4 ps of hold margin.
+It closed at +11.0 ps setup and +7.1 ps hold with the registers' clock at 273
+to 389 ps, and sign-off's slack check on it passed (+12.7 ps, +7.1 ps).
+Three things stayed wrong:
+
+- Global-route overflow rose to 44 tracks, at the top mouth of bank 3's
+  channel, against the 26 allowed. Before the repair at global route there
+  was none; the repair adds about 3,000 cells, and only the nets it touched
+  were routed again. A trial of run 44's settings with routability-driven
+  placement gave 38, and the same with every net routed again after the
+  repair gave none.
+- Sign-off's electrical check failed four clock pins at up to 100.6 ps at SS
+  (the flow had 91.3 ps): the wires from a split clock net's driver to its
+  new buffers, at 140 um spacing.
+- The own drop analysis, at 4.67 mW per macro and the workload traced at
+  714 ps, read 226 mW and (on run 45) 2.59% on VDD and 3.21% on VSS, at
+  clusters of BUFx16f tree cells and clock gates at bank 1's mouths.
+
+Run 45 moved to 100 um, routability-driven placement and a full global
+route after the repair (overflow 1, setup +10.4 ps, hold +6.6 ps); sign-off
+still read 91.8 ps on three clock pins where the flow had 86.5. Trials from
+run 45's settings then gave:
+
+================================================  =========  ======  ======
+trial                                             setup      VDD     VSS
+================================================  =========  ======  ======
+run 45                                            +10.4      2.59%   3.21%
+tree and splits aiming at 75 ps                   +9.0       3.10%   3.00%
+as above, stacks over the channel mouths          +10.0      1.87%   2.59%
+as above, no BUFx16f inside the tree              +8.7       1.86%   2.43%
+================================================  =========  ======  ======
+
+Run 46 is the last of these, as committed (setup +8.7 ps, hold +6.4 ps,
+overflow 4 tracks).
+
+C0's ECO stage
+--------------
+
+The flow leaves a few clock pins between 80 and 92 ps at SS on the
+extracted wires, where sign-off reads about 6% more. The ECO stage runs
+B0's ECO script on the routed database under C0's constraints with a clock
+aim of 80 ps, and lets clock gates grow from ICGx4 to ICGx5. On run 46 it
+resized six gates in one round (23 nets routed again, no router DRC, setup
++8.9 ps, hold +6.4 ps).
+
+Sign-off run 18 judged run 46 with its ECO. Every check passed but two.
+``ir`` read 2.5044% on VSS (17.5 mV, limit 2.5%) at ``clkbuf_8_12__f_clk``
+(87.48, 263.52 um), the spot where the own analysis also had its worst
+(2.43%). ``record`` failed because ``runs/signoff.csv`` held no C0 row. The
+cause of the drop was in the grid, not the tree: the rail stack pair nearest
+three quarters of bank 1's channel has its VSS strap at x = 90.16 um, over
+the SRAM, where the grid drops stacks, so the channel's east half was fed
+from the one VSS column at 78.16 um. The other channels keep two columns of
+each net (bank 3's second VSS column stood at its edge, 191.32 um). Run 47
+moves such a pair half a pitch into the channel (VSS columns at 78.16 and
+84.16 um in bank 1, 180.16 and 186.16 um in bank 3); A0's grid is unchanged.
+Sign-off run 18's other figures: setup +9.6 ps, hold +6.3 ps, 224.6 mW,
+gate simulation 24 of 24, mutants 27 of 30 and 20 of 20, drc, lvs, clocks,
+frozen and equivalence passed.
+
+The pre-decoded slot terms, the reserve for e2 to e3, were not needed: on
+run 45 the slot side met by 29.7 ps and the SRAM side by 28.2 ps.
+
+Run 47 by stage
+---------------
+
+The worst slack of each class on run 47 (ps at SS; placement with ideal
+clocks, the tree and global route on estimated wires, final on extracted
+ones, before the ECO):
+
+====================================  =========  ======  ======  ======
+class                                 placement  tree    global  final
+====================================  =========  ======  ======  ======
+input lk0                             +16.2      +5.7    -24.1   +10.5
+input lk1                             +32.4      -1.0    -12.5   +9.7
+input wf                              +41.5      +0.2    +7.2    +9.8
+input cmd                             +21.1      +15.5   +8.4    +15.8
+``cmd_valid`` into the queue's gates  +160.4     +21.6   +22.5   +42.3
+e0 to e1, grant to the bank mouth     +39.3      +28.6   +23.0   +49.6
+e1 to e2, mouth to the SRAM inputs    +21.7      -13.0   +4.2    +33.5
+e2 to e3, from the SRAMs              +9.1       +7.0    -7.3    +18.4
+e2 to e3, from the slot copies                   +2.9    -5.7    +4.5
+e3 to e4, response register           +21.4      +19.5   +1.3    +24.4
+e4 to e5, port output register        +54.9      +73.6   +87.6   +96.7
+counters                              +21.6      +27.4   +16.8   +19.4
+outputs (lk0, cpl, scan)              +8.6       +8.0    +2.5    +51.7
+====================================  =========  ======  ======  ======
+
+At placement the clocks are ideal, so the gates' enable check reads far
+ahead, and the slot copies' class does not show among the worst paths. The
+global route stage reads lower than both its neighbours, as it did for A0:
+its repair times estimated wires, and the route stage repairs again on
+extracted ones. The registers' clock arrived 276 to 383 ps after the edge
+at SS (mean 328) and 179 to 245 ps at FF, the SRAMs' 219 to 241 ps at SS
+(92 ps ahead of their banks on average, 112 ps at most, 46 ps at least at
+FF). The flow's final area report counts 98,183
+cells without taps and fill (67.7% RVT, 17.9% LVT, 14.4% SLVT), a design
+area of 46,496 um2 and 72% utilization, against 90,533 cells (6.7% SLVT)
+and 45,737 um2 for A0 (layout run 42).
