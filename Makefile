@@ -106,22 +106,22 @@ drc-draws:
 	done; exit $$status
 
 # CONTINUOUS INTEGRATION
-# C0 runs its flow through detailed routing and is judged on that layout, before the
-# ECO stage, which make signoff adds.
+# C0 runs its flow through detailed routing and its ECO stage, and is judged on the
+# ECO's database; make signoff adds the GDS and the whole sign-off.
 ci: signoff-bench signoff-mutants sim-reset sim-reset-bad synth
 	$(MAKE) pnr-route pnr-final
 	$(MAKE) signoff-early equiv
 	$(MAKE) -k $(OWN_CHECKS)
 	$(MAKE) ci-c0
 
-C0_CI_LAYOUT := build/c0/pnr
 ci-c0: c0-bench c0-synth
 	$(MAKE) c0-route
+	$(MAKE) c0-eco-db
 	$(MAKE) signoff-early-c0
-	$(MAKE) -k equiv-c0 $(C0_OWN_CHECKS) C0_LAYOUT=$(C0_CI_LAYOUT)
+	$(MAKE) -k equiv-c0 $(C0_OWN_CHECKS)
 
 signoff-early-c0:
-	signoff run $(C0_SIGNOFF_CONFIG) --early $(C0_CI_LAYOUT)/5_place.def -j $(CHECK_JOBS) --out build/signoff_early_c0
+	signoff run $(C0_SIGNOFF_CONFIG) --early build/c0/pnr/5_place.def -j $(CHECK_JOBS) --out build/signoff_early_c0
 
 .PHONY: all check-targets check-targets-bad check-flow check-flow-bad own-checks signoff signoff-bench signoff-mutants signoff-early ci \
   ci-c0 signoff-early-c0 drc-draws
