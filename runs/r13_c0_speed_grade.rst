@@ -158,3 +158,48 @@ FF). The flow's final area report counts 98,183
 cells without taps and fill (67.7% RVT, 17.9% LVT, 14.4% SLVT), a design
 area of 46,496 um2 and 72% utilization, against 90,533 cells (6.7% SLVT)
 and 45,737 um2 for A0 (layout run 42).
+
+Sign-off of run 47
+------------------
+
+C0's ECO stage on run 47 first resized four gates and one buffer, and
+sign-off run 19 then failed one clock pin at 92.3 ps at SS: bank 3's
+walk-cache way 1 gate, at the largest size the stage allowed (ICGx5), drove
+split buffers 85 um away. The stage may now take gates up to ICGx6p67DC and
+ICGx8DC, the kit's larger gates of the same latch-based function; it
+resized five cells and moved six (29 nets routed again, no router DRC,
+setup +6.7 ps and hold +7.1 ps in the flow). Run 19 was stopped after its
+drop check had passed (2 of 2 rails).
+
+Sign-off run 20 (``make signoff-c0 SIGNOFF_ARGS=--record`` on that
+database) passed 28 checks and failed ``clocks`` on one item:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk: 0.044444 ns (at most 0.0357), u_queue.gen_entry[9].word[59]$_SDFF_PP0_/CLK at 0.3721, mean 0.3277; 935 of 2492 port registers over
+   figures: setup_slack_ns=0.009127 hold_slack_ns=0.007013 power_mw=224.78 ir_drop_pct=2.348 clock_slew_ps=37.3 port_skew_ns=0.0444
+
+The command queue's word registers arrived 266 to 277 ps after the edge at
+the tree stage, within 8 ps of the mean of 269 ps, and 347 to 375 ps on the
+routed wires, 37 ps after the mean of 328 ps on average. The tree's
+correction of port registers (the tree stage's rounds, 30 ps aim) reads
+estimated wires only, and nothing after it looks at the port registers
+again. Run 46 met the limit by chance of its tree. The item stands open in
+``signoff/pending``; the fix is a correction of the port registers'
+latency on the extracted wires of the route stage. C0's figures were not
+committed to ``runs/signoff.csv``, so the item ``record`` stands open too.
+
+Every own check passed on the same database (``make c0-own-checks``): the
+flow's slack and DRC, overflow 0 (ceiling 26), the floorplan and scan
+targets, scan shift through all four chains, SLVT 14.39% of 98,183 cells,
+hold buffers 2.29% of cell area, SRAM advance 45.5 ps at FF, clock-path
+slew 81.5 ps at SS and 61.5 ps at FF, drop 1.60% on VDD and 2.37% on VSS
+at 224.8 mW, the spare census and spare clocks, and ``make equiv-c0``
+(EQUIVALENT). A0 at 1.2 GHz drew 193.1 mW on the same workload (sign-off
+run 15), so C0 draws 16% more at 17% more frequency.
+
+The hand-off views of C0 (``make handoff-c0``, on run 46 with its ECO)
+matched the block's own timing within 1.2 ps at 0 and 40 ps of port
+transition at every corner; before the alignment 29 hold arcs at SS were up
+to 9.9 ps optimistic. The views were not written again for run 47.
