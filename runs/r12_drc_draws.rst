@@ -89,4 +89,22 @@ Not judged
 C0 draws
 --------
 
-Not yet run.
+C0's final layout (layout run 47 with C0's ECO stage, ``build/c0/eco``) was
+judged with the default draw in sign-off run 20 and with further draws, each
+alone with its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/almandine_iotlb_c0.toml --only drc --seed N -j 2 --out build/drc_c0_seedN
+
+======  ==========  ==============  =================  =======  ==========
+Seed    Windows     Judged markers  Stock markers      drc      Wall time
+======  ==========  ==============  =================  =======  ==========
+0       141 of 704  0               108,458 (15 rules) pass     sign-off run 20
+1       141 of 704  0               109,292 (14 rules) pass     63 min
+2       141 of 704  0               111,037 (15 rules) pass     62 min
+======  ==========  ==============  =================  =======  ==========
+
+Seeds 3 and 4 were started 55 minutes after seeds 1 and 2 and had not
+ended when this record was written; they are not judged here. The windows
+of C0's draws were not placed on the die, so their coverage is not known.

@@ -123,7 +123,9 @@ own checks in the same run.
   - Release 1.2: one whole `make signoff` of A0, B0, B1 and C0 on a clean
     checkout, then the release runs. C0's sign-off run 20 was made on a
     working build, and C0 has no release run.
-  - @@DRCC0@@
+  - C0's further drc draws: seeds 1 and 2 passed on C0's final layout
+    with no marker in a judged rule (record: Sign-off's drc on further
+    window draws); seeds 3 and 4 had not ended when this was written.
 - Weaknesses, not failing a check:
   - Mutants 1, 19 and 30 survive in A0, B1 and C0 (1 and 30 equivalent, 19
     equivalent under the 16 ns reset minimum); no mutant of the draw fell in
