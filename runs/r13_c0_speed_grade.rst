@@ -199,7 +199,10 @@ at 224.8 mW, the spare census and spare clocks, and ``make equiv-c0``
 (EQUIVALENT). A0 at 1.2 GHz drew 193.1 mW on the same workload (sign-off
 run 15), so C0 draws 16% more at 17% more frequency.
 
-The hand-off views of C0 (``make handoff-c0``, on run 46 with its ECO)
-matched the block's own timing within 1.2 ps at 0 and 40 ps of port
-transition at every corner; before the alignment 29 hold arcs at SS were up
-to 9.9 ps optimistic. The views were not written again for run 47.
+The hand-off views of C0 (``make handoff-c0``) were written for run 46
+with its ECO and again for run 47 with its ECO. On both, every port arc
+matched the block's own timing within the 3 ps tolerance at 0 and 40 ps of
+port transition at every corner (run 47 at SS: setup -0.53 to -0.01 ps,
+hold -0.08 to +0.01 ps, clock-to-output -0.25 to +1.15 ps at 40 ps), and
+the abstract's pins passed the pin check. Before the alignment, 29 hold
+arcs of run 46's SS view were up to 9.9 ps optimistic.

@@ -32,8 +32,8 @@ no setup or hold arc is optimistic (the two view rows left
 1.1's DEFs (MD5 93b12ac1..., 6a83374b... and 6da511cc...), but no whole
 `make signoff` of all four revisions with release runs has been run on a
 clean checkout, so release 1.2's verdicts do not exist yet. Run records:
-Revision C0: the 1.4 GHz speed grade, and Sign-off's drc on further window
-draws (in `runs/`).
+Revision C0: the 1.4 GHz speed grade, and DRC on further window draws (in
+`runs/`).
 
 ## RTL freeze
 
@@ -124,8 +124,8 @@ own checks in the same run.
     checkout, then the release runs. C0's sign-off run 20 was made on a
     working build, and C0 has no release run.
   - C0's further drc draws: seeds 1 and 2 passed on C0's final layout
-    with no marker in a judged rule (record: Sign-off's drc on further
-    window draws); seeds 3 and 4 had not ended when this was written.
+    with no marker in a judged rule (record: DRC on further window
+    draws); seeds 3 and 4 had not ended when this was written.
 - Weaknesses, not failing a check:
   - Mutants 1, 19 and 30 survive in A0, B1 and C0 (1 and 30 equivalent, 19
     equivalent under the 16 ns reset minimum); no mutant of the draw fell in
