@@ -103,8 +103,9 @@ Seed    Windows     Judged markers  Stock markers      drc      Wall time
 0       141 of 704  0               108,458 (15 rules) pass     sign-off run 20
 1       141 of 704  0               109,292 (14 rules) pass     63 min
 2       141 of 704  0               111,037 (15 rules) pass     62 min
+3       141 of 704  0               109,935 (14 rules) pass     49 min
+4       141 of 704  0               109,453 (15 rules) pass     51 min
 ======  ==========  ==============  =================  =======  ==========
 
-Seeds 3 and 4 were started 55 minutes after seeds 1 and 2 and had not
-ended when this record was written; they are not judged here. The windows
+Seeds 3 and 4 ran with ``-j 3``. The windows
 of C0's draws were not placed on the die, so their coverage is not known.

@@ -123,9 +123,6 @@ own checks in the same run.
   - Release 1.2: one whole `make signoff` of A0, B0, B1 and C0 on a clean
     checkout, then the release runs. C0's sign-off run 20 was made on a
     working build, and C0 has no release run.
-  - C0's further drc draws: seeds 1 and 2 passed on C0's final layout
-    with no marker in a judged rule (record: DRC on further window
-    draws); seeds 3 and 4 had not ended when this was written.
 - Weaknesses, not failing a check:
   - Mutants 1, 19 and 30 survive in A0, B1 and C0 (1 and 30 equivalent, 19
     equivalent under the 16 ns reset minimum); no mutant of the draw fell in
@@ -137,7 +134,9 @@ own checks in the same run.
   - Sign-off's drc deck runs on 141 of the die's 704 windows in each run.
     Four further draws on A0's release layout judged 333 distinct windows in
     all with the release run's, with no marker in a judged rule; 65 windows
-    that are mostly standard cells were never drawn.
+    that are mostly standard cells were never drawn. Four further draws on
+    C0's final layout found no marker in a judged rule either (record: DRC
+    on further window draws); their windows were not placed on the die.
   - The own drop analysis does not model clock gating, so for A0 it reads
     above sign-off (1.83% and 2.07% against 1.62% and 1.79%); for C0 it read
     below sign-off at the worst node of run 46 (2.43% against 2.504% on VSS).
