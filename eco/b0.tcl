@@ -72,6 +72,11 @@ proc report_state {state} {
   }
   close $channel
   lappend lines "$state clock_limit_misses $clock_misses"
+  if {$::port_skew_aim ne ""} {
+    set skew [measure_port_skew]
+    lappend lines "$state port_skew [format %.2f $skew]"
+    if {$skew > $::port_skew_aim} { set met 0 }
+  }
   set channel [open $reports/eco_figures.rpt a]
   puts $channel [join $lines \n]
   close $channel
@@ -81,6 +86,94 @@ proc report_state {state} {
 
 proc lookup_pin {name} {
   string map {[ \\[ ] \\]} $name
+}
+
+# PORT REGISTER CLOCK
+# Port budgets count from the mean clock arrival at the registers, and sign-off holds
+# every port register within a share of the period of that mean. A stage may set
+# ECO_PORT_SKEW_AIM (ps; unset in B0 and B1, which skip all of this): the state then
+# reports the port registers' largest offset from the mean at the slow corner on the
+# extracted wires, and a round grows the clock drivers of branches that arrive late,
+# buffers along ECO_PORT_LADDER and clock gates along ECO_GATE_LADDER.
+set port_skew_aim ""
+if {[info exists ::env(ECO_PORT_SKEW_AIM)] && $::env(ECO_PORT_SKEW_AIM) ne ""} {
+  set port_skew_aim $::env(ECO_PORT_SKEW_AIM)
+  source $::env(FLOW_DIR)/sram_clock.tcl
+  source $::env(FLOW_DIR)/clock_nets.tcl
+  set port_pins [port_register_pins]
+  puts "eco: [llength $port_pins] port registers, port skew aim $port_skew_aim ps"
+}
+
+# The clock drivers above a clock pin, from its own net's driver up to the clock port:
+# buffers and inverters through their input, clock gates through their clock pin.
+proc clock_drivers {iterm} {
+  set drivers {}
+  while {$iterm ne "NULL" && [set net [$iterm getNet]] ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} break
+    lappend drivers $driver
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} { set iterm [$driver findITerm CLK] }
+  }
+  return $drivers
+}
+
+# A clock driver grows one size when every register below it is a port register that
+# arrives after the mean (and no SRAM is below it), and their mean offset is over the aim. Speeding such a branch
+# moves no register below it early, and the mean of all registers hardly moves. The
+# threshold flavour stays. Returns the number of drivers resized.
+proc grow_late_port_branches {ladder gate_ladder} {
+  global port_offset
+  set block [ord::get_db_block]
+  array set below {}
+  array set late {}
+  array set offset_sum {}
+  set port_regs {}
+  # Names are compared without escapes, which the timer and the database write apart.
+  foreach key [array names port_offset] {
+    dict set port_regs [string map {\\ ""} [regsub {/[^/]*$} $key ""]] $port_offset($key)
+  }
+  # The SRAMs' clock pins count as sinks below a driver too, never as late ones.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm clk]
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    set is_late [expr {[dict exists $port_regs $name] && [dict get $port_regs $name] > 0}]
+    foreach driver [clock_drivers $iterm] {
+      set key [$driver getName]
+      incr below($key)
+      if {$is_late} {
+        incr late($key)
+        set offset_sum($key) [expr {[dict get $port_regs $name] + ([info exists offset_sum($key)] ? $offset_sum($key) : 0.0)}]
+      }
+    }
+  }
+  set resized 0
+  foreach key [array names late] {
+    if {$late($key) != $below($key) || $offset_sum($key) / $late($key) <= $::port_skew_aim} continue
+    set driver [$block findInst $key]
+    set master [[$driver getMaster] getName]
+    set sizes [expr {[string match ICG* $master] ? $gate_ladder : $ladder}]
+    if {![regexp {^(.*)(_ASAP7_75t_\w+)$} $master -> size flavour] || [set step [lsearch $sizes $size]] < 0} {
+      puts "eco: late port branch under $key, whose driver $master cannot be resized"
+      continue
+    }
+    if {$step == [llength $sizes] - 1} {
+      puts "eco: late port branch under $key, with its driver at the largest size"
+      continue
+    }
+    replace_cell [get_cells [lookup_pin $key]] [lindex $sizes [expr {$step + 1}]]$flavour
+    incr resized
+  }
+  return $resized
 }
 
 file delete $reports/eco_figures.rpt
@@ -179,6 +272,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   take_cells round_cells
   remove_fillers
   global_route -start_incremental
+
+  # LATE PORT BRANCHES
+  # The offsets are those of the last state reported, on the wires extracted last.
+  if {$port_skew_aim ne ""} {
+    puts "eco: round $round, [grow_late_port_branches $::env(ECO_PORT_LADDER) $gate_ladder] clock drivers of late port branches resized"
+  }
 
   # CLOCK PATH SLEW
   # Clock buffers may only be resized. A clock net with a pin over the aim has its buffer
