@@ -76,23 +76,54 @@ signoff-mutants:
 signoff-early: $(PNR_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF) -j $(CHECK_JOBS) --out build/signoff_early
 
-# A0, B0 and B1 are each judged in full, even where another fails, and the views of
-# all three are written last. The target fails if any step did.
-signoff: gds
+# Every revision is judged in full, even where another fails. The layouts are built
+# first, A0's line (A0, then B0 and B1 from it) beside C0's, after the sources that both
+# read. The sign-off runs then follow one at a time, while the own checks, the proofs and
+# the views of each revision run beside them. The target fails if any step did. Each
+# sub-make below runs its own steps one at a time (-j 1), and the lines name them through
+# a variable, because make runs a line that names $(MAKE) even under -n.
+SIGNOFF_SUBMAKE = $(MAKE) --no-print-directory
+
+signoff:
+	@status=0; \
+	  $(SIGNOFF_SUBMAKE) -j 1 synth b1-src c0-src || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 2 -k signoff-layouts-a0 signoff-layouts-c0 || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 2 -k signoff-runs signoff-extras || status=1; \
+	  exit $$status
+
+signoff-layouts-a0:
+	$(SIGNOFF_SUBMAKE) -j 1 gds
+	$(SIGNOFF_SUBMAKE) -j 1 b0
+	$(SIGNOFF_SUBMAKE) -j 1 b1 b1-synth
+
+signoff-layouts-c0:
+	$(SIGNOFF_SUBMAKE) -j 1 c0-route
+	$(SIGNOFF_SUBMAKE) -j 1 c0-eco
+
+# The four whole sign-off runs, one after another.
+signoff-runs:
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) signoff-b0 || status=1; \
-	  $(MAKE) signoff-b1 || status=1; \
-	  $(MAKE) handoff check-lef-pins || status=1; \
-	  $(MAKE) handoff-b0 || status=1; \
-	  $(MAKE) check-lef-pins LAYOUT=$(B0_DIR) || status=1; \
-	  $(MAKE) handoff-b1 || status=1; \
-	  $(MAKE) check-lef-pins LAYOUT=$(B1_DIR) || status=1; \
-	  $(MAKE) c0-route c0-eco || status=1; \
-	  $(MAKE) signoff-c0 || status=1; \
-	  $(MAKE) handoff-c0 || status=1; \
-	  $(MAKE) check-lef-pins LAYOUT=$(C0_ECO_DIR) || status=1; \
+	  signoff run signoff/$(TOP)_b0.toml -D b0=$(B0_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(TOP)_b1.toml -D b1=$(B1_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run $(C0_SIGNOFF_CONFIG) -D c0=$(C0_LAYOUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  exit $$status
+
+# The own checks, proofs and views of the four revisions, one after another.
+signoff-extras:
+	@status=0; \
+	  $(SIGNOFF_SUBMAKE) -j 1 own-checks || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 b0-checks equiv-b0 || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 b1-checks || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 c0-own-checks || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 equiv-c0 || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 handoff check-lef-pins || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 handoff-b0 || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 check-lef-pins LAYOUT=$(B0_DIR) || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 handoff-b1 || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 check-lef-pins LAYOUT=$(B1_DIR) || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 handoff-c0 || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 check-lef-pins LAYOUT=$(C0_ECO_DIR) || status=1; \
 	  exit $$status
 
 # Sign-off's drc judges a draw of the die's windows in each run. At a release the drc
@@ -124,7 +155,7 @@ signoff-early-c0:
 	signoff run $(C0_SIGNOFF_CONFIG) --early build/c0/pnr/5_place.def -j $(CHECK_JOBS) --out build/signoff_early_c0
 
 .PHONY: all check-targets check-targets-bad check-flow check-flow-bad own-checks signoff signoff-bench signoff-mutants signoff-early ci \
-  ci-c0 signoff-early-c0 drc-draws
+  ci-c0 signoff-early-c0 drc-draws signoff-layouts-a0 signoff-layouts-c0 signoff-runs signoff-extras
 
 # The layout starts from the synthesized netlist, which a clean checkout builds first.
 $(PNR_DIR)/stamps/floorplan: $(SYNTH_NETLIST)
