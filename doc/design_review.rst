@@ -319,9 +319,10 @@ follows.
        Specification, section Revision C0).
      - C0 layout runs 43 (A0's tree at 714 ps, inputs -33 to -40 ps, gate
        -47.7 ps) and 45 onwards (every class met); class report per
-       stage (``make c0-classes``); sign-off run 20 slack (+9.1 ps). Open:
-       port skew on run 47, 44.4 ps against 35.7 ps at the queue's word
-       registers (``signoff/pending``)
+       stage (``make c0-classes``); sign-off run 21 on run 47 with C0's ECO
+       stage, which grows the clock drivers of late port register branches:
+       slack +0.7 ps, port skew 26.8 ps against 35.7 ps (44.4 ps in run 20,
+       before that pass)
    * - 33
      - C0 built from the frozen RTL drops B1's CONTROL bit 1, so lookups
        behind the cursor can hit during a sweep on a C0 part.

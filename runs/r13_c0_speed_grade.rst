@@ -206,3 +206,83 @@ port transition at every corner (run 47 at SS: setup -0.53 to -0.01 ps,
 hold -0.08 to +0.01 ps, clock-to-output -0.25 to +1.15 ps at 40 ps), and
 the abstract's pins passed the pin check. Before the alignment, 29 hold
 arcs of run 46's SS view were up to 9.9 ps optimistic.
+
+Port skew on the extracted wires (sign-off run 21)
+--------------------------------------------------
+
+The late registers were read from sign-off run 20's own clock arrivals at
+SS (its ``timing/func/SS`` facts) and from a timing session of our own on
+the same database with sign-off's SS parasitics. The command queue's 12
+entries of 121 word registers arrived 17.7 to 44.4 ps after the mean of all
+registers (327.7 ps); entries 0, 1, 4 and 7 to 11 were over 35.7 ps at some
+register. All 12 of the queue's clock gates hang below one leaf buffer,
+``clkbuf_leaf_18_clk``. The global-route stage split that buffer's net by
+tiles into three BUFx8 (``clock_split85523`` to ``85525``), and the route
+stage split the net above it (``clock_split90015``); each split adds 31 to
+33 ps at SS to the queue's clock path and to no other port register's. The
+tree stage had balanced the queue before either split.
+
+In the same session, with sizes changed and wires as routed (no new
+routing), growing the three splits to BUFx16f took the worst queue register
+from 44.4 to 36.7 ps after the mean, the 12 gates to ICGx8DC to 29.6 ps,
+the 84 leaf buffers below the gates to BUFx8 to 24.1 ps, and the queue's
+leaf buffer and the route stage's split to BUFx16f to 17.3 ps; the mean
+moved from 327.7 to 323.8 ps.
+
+The ECO script now has that correction as a pass of each round (commit
+0965d19), and C0's ECO stage turns it on (d5e04bc; B0 and B1 leave it
+off, and B0's ECO rebuilt with the new script gave B0's DEF, MD5
+6a83374b...). On the parasitics at hand, a clock driver grows one size
+when every register below it is a port register later than the mean, no
+SRAM is below it, and those registers' mean offset is over the aim of 25
+ps: buffers along BUFx4, BUFx8, BUFx12f and BUFx16f, gates along the
+stage's gate ladder, the threshold flavour kept. The stage's state then
+reports the largest port offset at the slow corner on its own extraction.
+On layout run 47 (the ECO's figures):
+
+.. code-block:: text
+
+   state    port skew  drivers grown  cells resized  moved  nets rerouted  router DRC  setup (SS)  hold (FF)
+   before   46.88      -              -              -      -              -           +4.51       +7.08
+   round 1  30.18      90             108            47     270            0           +2.84       +7.08
+   round 2  40.40      55             76             39     230            0           -0.97       +7.08
+   round 3  27.70      26             26             17     35             0           +0.03       +7.08
+
+Round 2 read a larger offset than round 1; which register it was, and why,
+was not traced. In round 3, ``clock_split85524`` was already at the largest
+size. In all, the ECO resized 137 cells, moved 94 and rerouted 409 nets,
+added none and left no antenna violation.
+
+A clocks-only run of sign-off on the result (``--only clocks``, its own
+folder) passed every port-skew item: 26.8 ps at SS, 22.8 ps at TT and 21.6
+ps at FF against 35.7 ps, 0 of 2,492 port registers over. It failed only on
+the pending row of the item, which nothing failed under any more.
+
+Sign-off run 21 (``make signoff-c0 SIGNOFF_ARGS=--record`` on the working
+build of d5e04bc, layout run 47 with this ECO) passed 28 checks, drc, lvs,
+slack, electrical, ir and frozen among them. It failed ``clocks`` and
+``record`` only on the two C0 rows of ``signoff/pending`` ("nothing fails
+under the pending row: remove the row"). Sign-off had read that list at
+its start, before the rows were removed (commit 49e2534), so the verdict
+was SIGNOFF FAIL. Its 19 figures, written by ``--record``, are C0's record
+in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   FAIL  clocks       16 of 17 items passed
+         fail pending/port_skew/func/SS/clk: nothing fails under the pending row almandine_iotlb_c0:clocks:port_skew/func/SS/clk: remove the row
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row almandine_iotlb_c0:record: remove the row
+   figures: setup_slack_ns=0.000671 hold_slack_ns=0.007013 power_mw=224.84 ir_drop_pct=2.348 clock_slew_ps=35.4 port_skew_ns=0.0268
+
+Speeding the queue's clock brings the command inputs' capture earlier,
+while their budget counts from the mean arrival, which moved 2.3 ps: the
+worst path is now ``cmd_data[58]`` into ``u_queue.gen_entry[1].word[58]``
+at +0.7 ps (the worst path of run 20 was at +9.1 ps). Hold
+stayed at +7.0 ps at FF. The registers' clock now arrives 279 to 379 ps
+after the edge at SS (mean 325) and 179 to 246 ps at FF. Every own check
+passed on the same database, and ``make equiv-c0`` proved it EQUIVALENT;
+the clock-path slew is 79.3 ps at SS and 61.5 ps at FF, the SRAM advance
+45.6 ps at FF, and the hold buffers and the Vt mix are as before the change
+(2.29% of cell area; 14.39% SLVT of 98,183 cells).

@@ -106,5 +106,7 @@ a38cb8a with settings that no commit holds (140 um tree spacing and
 incremental global routing after the repair; the record names them). Runs
 45, 46 and 47 are the flows of c0b2c70, a5ba336 and 3e6654f as committed,
 and C0's ECO stage and sign-off start from run 47 (run 47's flow figures are
-before the ECO; after it, setup +6.7 ps and hold +7.1 ps). Slack is at 714 ps, and hold uses
+before the ECO; after the ECO of 1ab97bd, setup +6.7 ps and hold +7.1 ps;
+after that of d5e04bc, which also grows the clock drivers of late port
+register branches, setup +0.03 ps and hold +7.1 ps, sign-off run 21). Slack is at 714 ps, and hold uses
 C0's 10 ps uncertainty.
