@@ -109,3 +109,23 @@ Seed    Windows     Judged markers  Stock markers      drc      Wall time
 
 Seeds 3 and 4 ran with ``-j 3``. The windows
 of C0's draws were not placed on the die, so their coverage is not known.
+
+C0 draws on the final layout after the port-skew correction
+-----------------------------------------------------------
+
+C0's ECO stage of d5e04bc resized and moved cells of the final layout (137
+resized, 94 moved, 409 nets routed again; record: Revision C0: the 1.4 GHz
+speed grade), so the draws above no longer describe it. Its final layout
+(``build/c0/eco`` of the working build of d5e04bc, the layout of sign-off
+run 21) was drawn again the same way, two draws at a time on two cores each:
+
+======  ==========  ==============  =================  =======  ==========
+Seed    Windows     Judged markers  Stock markers      drc      Wall time
+======  ==========  ==============  =================  =======  ==========
+0       141 of 704  0               108,289 (15 rules) pass     sign-off run 21
+1       141 of 704  0               109,333 (14 rules) pass     69 min
+2       141 of 704  0               111,166 (15 rules) pass     68 min
+======  ==========  ==============  =================  =======  ==========
+
+Seeds 1 and 2 ran while sign-off run 21 and the first stage of the release
+build ran beside them.
