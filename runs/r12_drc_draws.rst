@@ -125,7 +125,10 @@ Seed    Windows     Judged markers  Stock markers      drc      Wall time
 0       141 of 704  0               108,289 (15 rules) pass     sign-off run 21
 1       141 of 704  0               109,333 (14 rules) pass     69 min
 2       141 of 704  0               111,166 (15 rules) pass     68 min
+3       141 of 704  0               110,030 (14 rules) pass     64 min
+4       141 of 704  0               109,576 (15 rules) pass     65 min
 ======  ==========  ==============  =================  =======  ==========
 
 Seeds 1 and 2 ran while sign-off run 21 and the first stage of the release
-build ran beside them.
+build ran beside them, seeds 3 and 4 beside the release's sign-off runs.
+As for the earlier C0 draws, the windows were not placed on the die.

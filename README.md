@@ -135,8 +135,11 @@ own checks in the same run.
     Four further draws on A0's release layout judged 333 distinct windows in
     all with the release run's, with no marker in a judged rule; 65 windows
     that are mostly standard cells were never drawn. Four further draws on
-    C0's final layout found no marker in a judged rule either (record: DRC
-    on further window draws); their windows were not placed on the die.
+    C0's final layout after the port-skew correction (the layout of
+    sign-off run 21, whose DEF the release build gave again) found no
+    marker in a judged rule either, as four on the layout before it had
+    (record: DRC on further window draws); their windows were not placed
+    on the die.
   - The own drop analysis does not model clock gating, so for A0 it reads
     above sign-off (1.83% and 2.07% against 1.62% and 1.79%); for C0 it read
     below sign-off at the worst node of run 46 (2.43% against 2.504% on VSS).
