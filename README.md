@@ -169,16 +169,16 @@ slack, DRC and global-route overflow, the floorplan and scan targets, the scan s
 simulation, the layout measurements and the power-grid check, each of them
 also on its bad input. It then does the same for C0 (`make ci-c0`): bench
 and coverage at 0.714 ns, C0's synthesis and layout through detailed
-routing, early sign-off, equivalence against the patched RTL and C0's own
-checks, on the layout before C0's ECO stage. A check whose miss is listed
+routing and its ECO stage, early sign-off, equivalence against the patched
+RTL and C0's own checks on the ECO's database. A check whose miss is listed
 in `signoff/pending` reports it as open; any other miss fails.
 
-CI does not build B0, B1 or C0's ECO stage: `make signoff` covers them.
+CI does not build B0, B1 or any GDS: `make signoff` covers them.
 
-Other targets: `make gds` (layout to GDS), `make signoff` (A0's whole
-sign-off run, the own checks, the B0 and B1 ECOs with their sign-off runs
-and checks, C0's layout, ECO stage and whole sign-off with its own checks
-and equivalence, and the hand-off views of all four), `make b0` and `make
+Other targets: `make gds` (layout to GDS), `make signoff` (the layouts
+of A0, B0, B1 and C0 to GDS, A0's line beside C0's, then the four whole
+sign-off runs one after another, with the own checks, proofs and hand-off
+views of all four beside them), `make b0` and `make
 b1` (the ECOs), `make b1-src`, `make b1-synth`, `make b1-bench` and `make
 b1-mutants` (B1's patched copy, its synthesis, bench and mutants), `make
 c0-src`, `make c0-synth`, `make c0-route`, `make c0-eco`, `make
@@ -190,13 +190,12 @@ alone on A0 and C0 with four further window draws), `make sim` (the bench
 runs in the simulator), `make model` (protocol models, outside CI), `make
 formal` (the epoch proof).
 
-A release is `make signoff SIGNOFF_ARGS=--record` on a clean checkout, the
-figures it writes to `runs/signoff.csv` committed, then the release runs of
-each revision on the same build (`signoff run CONFIG --release`, with `-D
-b0=build/b0`, `-D b1=build/b1` or `-D c0=build/c0/eco` for the later
-revisions) and `make drc-draws`, or, where no layout input changed since
-the recorded run, `make signoff SIGNOFF_ARGS=--release` on a clean checkout,
-whose sign-off runs are release runs (release 1.1).
+A release is `make signoff SIGNOFF_ARGS=--release` on a clean checkout,
+whose sign-off runs are release runs, once each revision's figures stand in
+`runs/signoff.csv` from a run with `--record` on the same layout (a whole
+`make signoff SIGNOFF_ARGS=--record`, or `make signoff-c0
+SIGNOFF_ARGS=--record` for one revision), and `make drc-draws` on the final
+layouts.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD, KLayout, Verilator, Yosys, SymbiYosys with Z3, and the
