@@ -40,6 +40,8 @@ Run   Commit   Stage         WNS      TNS      Hold     Overflow  DRC  Area    U
 45    c0b2c70  detail route  +10.4    0        +6.6     1         0    46,537  72%    Revision C0
 46    a5ba336  detail route  +8.7     0        +6.4     4         0    46,501  72%    Revision C0
 47    3e6654f  detail route  +4.5     0        +7.1     0         0    46,496  72%    Revision C0
+48    49e2534  detail route  +9.9     0        +12.3    26        0    45,737  71%    Release 1.2
+49    49e2534  detail route  +4.5     0        +7.1     0         0    46,496  72%    Release 1.2
 ====  =======  ============  =======  =======  =======  ========  ===  ======  =====  ==========================
 
 Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
@@ -110,3 +112,10 @@ before the ECO; after the ECO of 1ab97bd, setup +6.7 ps and hold +7.1 ps;
 after that of d5e04bc, which also grows the clock drivers of late port
 register branches, setup +0.03 ps and hold +7.1 ps, sign-off run 21). Slack is at 714 ps, and hold uses
 C0's 10 ps uncertainty.
+
+Runs 48 and 49 are the layouts of ``make signoff SIGNOFF_ARGS=--release`` on a
+clean clone of 49e2534. Run 48 (A0) has the DEF of runs 39 to 42 (MD5
+93b12ac1...), and the B0 and B1 ECOs on it gave release 1.1's DEFs. Run 49
+(C0) has run 47's DEF (MD5 ea37048e...), and C0's ECO stage on it gave the DEF
+of sign-off run 21 (MD5 24b2a1f1...). Sign-off runs 22 to 25 (A0, B0, B1 and
+C0) are its release runs. Their record is Release 1.2: C0 and the release runs.

@@ -12,30 +12,23 @@ revision C0.
 
 <img src="runs/almandine_iotlb_grid.png" width="240" alt="A0: final layout with the M8 and M9 power grid (layout run 40)"> <img src="runs/almandine_iotlb_c0_placement.png" width="240" alt="C0: placed layout of run 47, the same four bank columns and band at 714 ps">
 
-**Release 1.1** is the latest release: commit ecda6ee, with SIGNOFF PASS
-for A0 (`almandine_iotlb`, sign-off run 15), B0 (`almandine_iotlb_b0`, run
-16) and B1 (`almandine_iotlb_b1`, run 17), all release runs of one `make
-signoff SIGNOFF_ARGS=--release` on a clean checkout (Release 1.0 is commit
-f41c54a). Its figures stand in `runs/signoff.csv` and in the table below.
-
-**Release 1.2 is in progress and not made.** Since release 1.1 this branch
+**Release 1.2** is the latest release: commit 49e2534, with SIGNOFF PASS
+for A0 (`almandine_iotlb`, sign-off run 22), B0 (`almandine_iotlb_b0`, run
+23), B1 (`almandine_iotlb_b1`, run 24) and C0 (`almandine_iotlb_c0`, run
+25), all release runs of one `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout (release 1.1 is commit ecda6ee, release 1.0 f41c54a). Its
+figures stand in `runs/signoff.csv` and in the table below. Release 1.2
 adds revision C0, the 1.4 GHz speed grade: B1's function laid out afresh at
-a 714 ps `clk` in A0's outline, ports, pins and pin order. In sign-off run
-21 (`make signoff-c0 SIGNOFF_ARGS=--record` on a working build of commit
-d5e04bc, layout run 47 with C0's ECO stage) every check of C0 passed, port
-skew at 26.8 ps against 35.7 ps among them, and the run's verdict was
-SIGNOFF FAIL only because two C0 rows of `signoff/pending` that it read at
-its start no longer had anything failing under them; the rows are gone, and
-the run's figures are C0's record in `runs/signoff.csv`. C0 has no
-SIGNOFF PASS yet: that comes from its release run. The hand-off
-views of every revision are now aligned with the block's own timing, so
-no setup or hold arc is optimistic (the two view rows left
-`signoff/pending`). A0, B0 and B1 rebuilt from this branch give release
-1.1's DEFs (MD5 93b12ac1..., 6a83374b... and 6da511cc...), but no whole
-`make signoff` of all four revisions with release runs has been run on a
-clean checkout, so release 1.2's verdicts do not exist yet. Run records:
-Revision C0: the 1.4 GHz speed grade, and DRC on further window draws (in
-`runs/`).
+a 714 ps `clk` in A0's outline, ports, pins and pin order. C0's limiting
+class is the command inputs into the command queue (`cmd_data[58]` into
+`u_queue.gen_entry[1].word[58]`, +0.7 ps at SS). Its registers' clock
+arrives 279 to 379 ps after the edge at SS, 14.39% of its 98,183 cells are
+SLVT, and it draws 224.8 mW at TT on the workload (A0 193.1 mW). The
+hand-off views of every revision are aligned with the block's own timing,
+so no setup or hold arc is optimistic. A0, B0 and B1 have release 1.1's
+DEFs (MD5 93b12ac1..., 6a83374b... and 6da511cc...) and figures. Run
+records: Release 1.2: C0 and the release runs; Revision C0: the 1.4 GHz
+speed grade; DRC on further window draws (in `runs/`).
 
 ## RTL freeze
 
@@ -49,18 +42,18 @@ frozen RTL and bench stay as they are.
 
 ## Targets and results
 
-A0 is sign-off run 15 on layout run 42, B0 sign-off run 16 on the B0 ECO of
-it, and B1 sign-off run 17 on the B1 ECO of B0, all release runs from one
-`make signoff` on a clean checkout of commit ecda6ee. C0 is sign-off run 21
-(`make signoff-c0 SIGNOFF_ARGS=--record`, not a release run) on layout run
-47 with C0's ECO stage, built in a working copy of commit d5e04bc; every
-check passed, its SIGNOFF FAIL came from two stale pending rows alone, and
-its own checks passed. Sign-off runs 10, 11
+A0 is sign-off run 22 on layout run 48, B0 sign-off run 23 on the B0 ECO of
+it, B1 sign-off run 24 on the B1 ECO of B0, and C0 sign-off run 25 on layout
+run 49 with C0's ECO stage, all release runs from one `make signoff` on a
+clean checkout of commit 49e2534; every own check passed in the same build
+(A0's overflow open).
+Release 1.1's runs 15 to 17 (layout run 42) gave A0's, B0's and B1's
+figures, and sign-off run 21, C0's recorded run, gave C0's. Sign-off runs 10, 11
 and 12 (commit 4de8929, layout run 40, the same DEF) gave the same figures.
 "Flow" marks the layout flow's or an ECO's own figure, "own" the project's
 own checks in the same run.
 
-| Target | Specification | A0 (sign-off run 15) | B0 (sign-off run 16) | B1 (sign-off run 17) | C0 (sign-off run 21) |
+| Target | Specification | A0 (sign-off run 22) | B0 (sign-off run 23) | B1 (sign-off run 24) | C0 (sign-off run 25) |
 |---|---|---|---|---|---|
 | Core clock | A0, B0, B1 833 ps (1.2 GHz), C0 714 ps (1.4 GHz), setup at SS | +10.8 ps (`cmd_data[20]` into the command queue); flow +9.9 ps | +10.4 ps; flow +9.9 ps | +10.0 ps; flow +9.9 ps | 714 ps: +0.7 ps (SS, `cmd_data[58]` into the command queue); flow +0.03 ps after the ECO |
 | Hold | A0 5 ps, B0, B1 and C0 10 ps uncertainty | +12.3 ps at FF | +7.3 ps at FF | +7.3 ps at FF | +7.0 ps at FF (10 ps uncertainty) |
@@ -91,17 +84,19 @@ own checks in the same run.
 
 - Closed: RTL, testbench, coverage, mutants, models and the epoch proof;
   the power grid; spare cells in the A0 base with their census and clock
-  checks; A0, B0 and B1 through one whole `make signoff` from a clean
-  checkout with release runs (release 1.1); the B0 ECO with its own checks;
+  checks; A0, B0, B1 and C0 through one whole `make signoff` from a clean
+  checkout with release runs (release 1.2, as A0, B0 and B1 in release
+  1.1); the B0 ECO with its own checks;
   the B1 patch, bench, ECO and its frozen check; the revision table of
   period, hold uncertainty and transition, read by every mode file, the
   bench and workload rules and the view rules (A0's and B0's written SDC
   equal release 1.1's); the hand-off views of all revisions, aligned with
   the block's own timing and compared with it at ideal port transitions and
-  at 40 ps (A0, B0 and B1 on the release layouts, C0 on its own), with the
+  at 40 ps (all four on the release build), with the
   pin check of their abstracts; B1's `cells_added` of 3 traced to three
   TIEHI spare cells that hung on no net in B0.
-- C0: every check passed at 714 ps in sign-off run 21 (+0.7 ps setup at
+- C0: SIGNOFF PASS at 714 ps in its release run 25, with the figures of
+  its recorded sign-off run 21 (+0.7 ps setup at
   SS, +7.0 ps hold at FF, port skew 26.8 ps, drop 2.35%, transition, clock
   slew, drc, lvs, the frozen drop-in claim against A0, equivalence, bench,
   gate simulation, coverage and mutants), and every own check passed on
@@ -117,10 +112,6 @@ own checks in the same run.
     layout run 37, 30 on run 31) after three attempts. Detailed routing
     starts with that overflow and ends clean. C0 routes every net again
     after the repair at global route and has none (run 47).
-- Not done in this branch:
-  - Release 1.2: one whole `make signoff` of A0, B0, B1 and C0 on a clean
-    checkout with release runs. C0's sign-off run 21 was made on a working
-    build, and C0 has no release run.
 - Weaknesses, not failing a check:
   - C0's setup margin is thin: +0.7 ps at SS on the command inputs into
     the queue, whose capture the port-skew correction brought earlier.
