@@ -237,6 +237,8 @@ Requirements on the Chip
   bound of the Block Implementation Specification, section Function.
 - Neighbours keep every ``valid`` independent of ``ready`` and hold it with
   its data until the transfer.
+- The completion link's consumer raises ``cpl_ready`` without waiting for
+  ``cmd_ready``.
 - The ring master recovers frames that get no response, for example by a
   time-out and a retry. A frame held by the node during a ring reset is
   lost, and counter accesses while the core is in reset are answered
@@ -288,20 +290,44 @@ Drop and power
 --------------
 
 The block's static IR-drop limit is 2.5% per rail, 17.5 mV of the 0.7 V
-supply. Sign-off takes it at the typical corner on the workload power of
-the final netlist, with 4 mW added to each SRAM. The limit is the block's
-own share, measured from the straps under the pads, and the chip's drop
-from its supply to the pads adds to it.
+supply. Sign-off takes it at the typical corner on the workload power of the
+final netlist, with 4 mW added to each SRAM (4.67 mW in C0). The limit is
+the block's own share, measured from the straps under the pads, and the
+chip's drop from its supply to the pads adds to it.
 
 The grid was rebuilt after sign-off run 04 read 88.1% on VDD and 92.1% on
-VSS with the bumps on only a third of the straps. On the release layout
-(layout run 31, sign-off run 06) sign-off read 1.36% (9.5 mV) on VDD and
-1.86% (13.0 mV) on VSS, the worst nodes at clock-tree leaf buffers; B0
-(sign-off run 07) read the same.
+VSS with the bumps on only a third of the straps. On the layouts of release
+1.2, sign-off read the following at TT on the workload.
 
-Sign-off run 06 read 193.3 mW at TT on the workload, about 276 mA per rail,
-of which 177.1 mW are the 24 SRAMs with the added 4 mW each. The figure is
-an estimate, because the SRAM's power comes from its typical-only view.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 45 25
+
+   * - revision
+     - sign-off run
+     - worst drop
+     - power
+   * - A0
+     - 22
+     - 1.62% (11.3 mV) on VDD, 1.79% (12.6 mV) on VSS
+     - 193.1 mW
+   * - B0
+     - 23
+     - 1.62% (11.3 mV) on VDD, 1.79% (12.6 mV) on VSS
+     - 193.1 mW
+   * - B1
+     - 24
+     - 1.62% (11.3 mV) on VDD, 1.79% (12.6 mV) on VSS
+     - 193.1 mW
+   * - C0
+     - 25
+     - 2.35% (16.4 mV) on the worse rail
+     - 224.8 mW at 714 ps
+
+In A0 the worst node of both rails is a clock-tree leaf buffer. At 193.1 mW
+each rail carries about 276 mA, of which 177.1 mW are the 24 SRAMs with the
+added 4 mW each, and at 224.8 mW about 321 mA. The power figures are
+estimates, because the SRAM's power comes from its typical-only view.
 
 
 Scan

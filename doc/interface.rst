@@ -200,7 +200,7 @@ first ``ring_clk`` edge.
      - north
      - clk
      -
-     - bits 56:12 used (IOTLB) or 56:21 (walk cache)
+     - bits 56:12 used; for the walk cache bits 20:12 only choose the bank
    * - ``wf_did``
      - in
      - 16
@@ -380,10 +380,12 @@ Response Timing and Order
 -------------------------
 
 A lookup is accepted at its edge e0. When it is granted in cycle g, its
-later edges are e1 = edge g, e2 = edge g+1, e3 = edge g+2 and so on
-(Design Specification, section Pipeline). A lookup granted in the cycle
-after its acceptance is answered at the latency derived there. Each cycle
-that it waits for its bank adds one cycle. A port's responses come in the
+later edges are e1 = edge g, e2 = edge g+1, e3 = edge g+2 and so on (Design
+Specification, section Pipeline). A lookup granted in the cycle after its
+acceptance is answered at the latency derived there. Each cycle that it
+waits for its bank adds one cycle. A fill, a sweep read or a reserved clear
+cycle in the bank delays a lookup as the other port's lookup does, and
+counts as a bank conflict for the hit bound. A port's responses come in the
 order of its requests. Each port has a two-entry buffer with a registered
 ready, so it accepts one request per cycle while its requests are granted
 every cycle. Only the oldest waiting request of a port asks for a bank.
@@ -451,9 +453,13 @@ reserved.
    reserved cycle nothing is granted.
 3. Otherwise the order is: urgent fill, urgent sweep read, lookup, fill,
    sweep read. A fill or sweep read is urgent once it has asked and lost in
-   two or more grantable cycles since its last grant.
+   two or more grantable cycles since its last grant. Losses are counted per
+   bank for fills and for sweep reads, and only a grant of that kind in that
+   bank clears them, so a fill dropped after losing leaves its losses to the
+   next fill of that bank.
 4. When lk0 and lk1 both ask, the one that lost the last conflict between
-   them in this bank wins. After reset lk0 wins the first.
+   them in this bank wins. A cycle in which neither is granted leaves the
+   choice as it is. After reset lk0 wins the first.
 
 So a fill is granted within three grantable cycles in which it asks, and a
 sweep read within four. Under a steady conflict lk0 and lk1 alternate. A
@@ -495,9 +501,15 @@ lookup hits it only on that page.
 Fills
 =====
 
-Fills wait in a two-entry buffer with a registered ready, and only the
-older one asks for a bank. Each fill is written or dropped (section Fill
-Drop). ``wf_iova`` bits 63:57 and 11:0 are not used.
+Fills wait in a two-entry buffer with a registered ready, and only the older
+one asks for a bank. A fill asks, or is dropped, only in a cycle that
+follows one in which it was already the older fill, was not granted and no
+slot was activated. It is dropped if the rule of section Fill Drop held in
+that cycle, and a fill with ``wf_target`` 3 counts as one whose rule holds.
+A granted fill leaves the buffer at the end of the cycle after its grant,
+and a dropped one at the end of the cycle of its drop. Each fill is written
+or dropped (section Fill Drop). ``wf_iova`` bits 63:57 and 11:0 are not
+used.
 
 - With ``wf_target`` 0 the entry {0, PPN, vpn, PASID, DID, perm, size, 1}
   from ``wf_data`` is written at the TLB set in way LFSR[1:0] of the bank.
@@ -592,8 +604,14 @@ Queue, Slots and Completions
 - An active slot sweeps every set of every bank once. Then it retires, in
   order of activation, and becomes retained until its slot is reused.
 - A wait descriptor's token is sent on ``cpl_data`` when its slot retires.
-  The completion FIFO holds ``SWEEP_SLOTS`` tokens. While it is full, the
-  oldest active slot cannot retire, and neither can any later one.
+  The completion FIFO holds ``SWEEP_SLOTS`` tokens. The oldest active slot,
+  if it has the wait flag, retires only while fewer than ``SWEEP_SLOTS`` - 1
+  tokens wait besides the one that ``cpl_valid`` presents, and no later slot
+  retires before it. A slot without the wait flag needs no room.
+- ``cpl_valid`` is low in the cycle after each transfer, and the next token
+  already in the FIFO is presented in the cycle after that. A token retired
+  in cycle r into an empty FIFO is presented from cycle r + 1, or from cycle
+  r + 2 when cycle r follows a transfer.
 - Descriptors without the wait flag are completed silently.
 
 The idle sweep time is derived in Design Specification, section Sweep
@@ -662,7 +680,9 @@ payload.
 - A RESP_OK or RESP_ERR frame is passed on unchanged.
 
 Frames leave in the order they arrive, an answer taking the place of its
-request. The time a frame spends in the node is not specified.
+request. While ``ring_out_ready`` stays high, a frame that is passed on
+leaves one cycle behind its input, and a response header leaves within 10
+``ring_clk`` cycles of its request's payload.
 ``ring_in_ready`` is low in ring reset, while the node holds a frame that it
 cannot pass on, and while a counter access waits for its crossing.
 
@@ -711,11 +731,12 @@ Registers
      - 0
      - core-domain counters
 
-Writes to RO registers, reads of COUNTER_CLEAR and accesses to any other
-address are answered RESP_ERR. A counter read or a COUNTER_CLEAR write while
-STATUS.core_in_reset is 1 is answered RESP_ERR. Counter accesses cross to the
-core domain and keep ``ring_in_ready`` low until they are answered. A
-COUNTER_CLEAR write is answered after the clear has been done.
+A write of an RW register takes effect at the ``ring_clk`` edge that takes
+its payload. Writes to RO registers, reads of COUNTER_CLEAR and accesses to
+any other address are answered RESP_ERR. A counter read or a COUNTER_CLEAR
+write while STATUS.core_in_reset is 1 is answered RESP_ERR. Counter accesses
+cross to the core domain and keep ``ring_in_ready`` low until they are
+answered. A COUNTER_CLEAR write is answered after the clear has been done.
 
 STATUS.core_in_reset is 1 from within three ``ring_clk`` cycles of ``rst_n``
 falling until within three ``ring_clk`` cycles after the core's synchronized
@@ -771,7 +792,8 @@ Resets at the Ports
    * - ``rst_n`` low
      - ``lkN_req_ready``, ``wf_ready``, ``cmd_ready``, ``lkN_rsp_valid`` and
        ``cpl_valid`` fall with ``rst_n``, without waiting for a clock edge.
-       Other outputs of the core domain are 0 from the first ``clk`` edge.
+       Other outputs of the core domain are 0 from the second ``clk`` edge
+       (section Ports).
        Inputs are ignored. Counter accesses on the ring are answered
        RESP_ERR.
    * - core init after ``rst_n``
@@ -840,8 +862,9 @@ follows. Cycle numbers count arbiter cycles in one bank.
        granted later is judged by clause 3 of section Fill Drop.
    * - a wait behind earlier slots
      - Its token is sent only after every earlier descriptor's slot has
-       retired. Tokens come in acceptance order. A full completion FIFO
-       stops all retirement.
+       retired. Tokens come in acceptance order. A completion FIFO without
+       room stops the retirement of a wait at the head and of every slot
+       after it.
    * - a fill on a set being swept
      - The cursor plays no part, and the fill is judged by the rule alone.
        A fill written between the sweep read of its set and that set's clear
@@ -862,6 +885,7 @@ follows. Cycle numbers count arbiter cycles in one bank.
    * - ring reset during a ring crossing
      - The frame is lost without a response. The core side drops ``ack``
        when it sees ``req`` low, and the first access after the ring reset
-       is handled normally.
+       is handled normally. A COUNTER_CLEAR lost this way may have cleared
+       the counters.
    * - a completion transfer and a retirement in one cycle
      - The FIFO takes the push and the pop together.

@@ -314,15 +314,17 @@ Pass, retire and completion
 A slot has seen a full pass in bank b when the read of set (start_b - 1)
 carried it in its mask and that read's ``done`` is set. The head slot
 retires in a cycle where it has seen a full pass in all four banks and, for
-a descriptor with the wait flag, ``completion_port`` has room. Retiring
-clears the slot's active bit in the table and in the bank copies at one
-edge, advances ``head``, and pushes the wait's token. Because only the head
-retires, waits complete in activation order, which is the order of
-acceptance, and a wait's completion also covers every earlier descriptor.
+a descriptor with the wait flag, ``completion_port`` has room (Interface
+Specification, section Queue, Slots and Completions). Retiring clears the
+slot's active bit in the table and in the bank copies at one edge, advances
+``head``, and pushes the wait's token. Because only the head retires, waits
+complete in activation order, which is the order of acceptance, and a wait's
+completion also covers every earlier descriptor.
 
-A full completion FIFO holds the head slot active, so later slots cannot
-retire either. Once all slots are active, the queue fills and ``cmd_ready``
-falls. Nothing is lost, and the block resumes when ``cpl_ready`` returns.
+A completion FIFO without room holds a wait at the head active, so later
+slots cannot retire either. Once all slots are active, the queue fills and
+``cmd_ready`` falls. Nothing is lost, and the block resumes when
+``cpl_ready`` returns.
 
 Sweep bound
 -----------
