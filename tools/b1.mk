@@ -8,7 +8,8 @@ B1_DIR ?= build/b1
 B1_THREADS ?= 4
 
 B1_FROM_B0 := 9_final.odb 9_final.def 9_final.v 9_final.spef 9_final.sdc
-B1_CONSTRAINTS = $(B0_SDC) $(B0_SCAN_SDC) constraints/func.sdc constraints/scan_shift.sdc constraints/almandine_iotlb.sdc
+B1_CONSTRAINTS = $(B0_SDC) $(B0_SCAN_SDC) constraints/func.sdc constraints/scan_shift.sdc constraints/almandine_iotlb.sdc \
+  constraints/revision.tcl constraints/revisions.txt
 
 # B1 keeps B0's limits, so it is timed and written under B0's constraints.
 B1_LAYOUT_MAKE = $(MAKE) --no-print-directory -f tools/pnr.mk -f tools/measure.mk PNR_DIR=$(B1_DIR) \

@@ -22,7 +22,8 @@ B0_OPT_CONFIG := -keep_logic 1
 B0_REPAIR_ARGS := -skip_remap -skip_cell_moves
 
 B0_FROM_A0 := 9_final.odb 9_final.def 9_final.v 9_final.spef 9_final.sdc
-B0_CONSTRAINTS := $(B0_SDC) $(B0_SCAN_SDC) constraints/func.sdc constraints/scan_shift.sdc constraints/almandine_iotlb.sdc
+B0_CONSTRAINTS := $(B0_SDC) $(B0_SCAN_SDC) constraints/func.sdc constraints/scan_shift.sdc constraints/almandine_iotlb.sdc \
+  constraints/revision.tcl constraints/revisions.txt
 
 # The GDS and the measures run pnr.mk's and measure.mk's own rules on the B0 folder. Read
 # without this file, they cannot take the ECO's database for a layout stage's.
