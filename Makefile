@@ -46,6 +46,9 @@ check-targets-bad:
 	  cat build/check_targets_bad.log; echo "check-targets-bad: the bad floorplan passed"; exit 1; fi
 	@grep -c '^MISS' build/check_targets_bad.log | xargs echo "check-targets-bad: caught, misses:"
 
+# The scan-shift case misses only its setup, and its own pending list holds that open.
+FLOW_SHIFT_BAD := tests/cases/flow_shift_bad
+
 check-flow-bad:
 	@mkdir -p build
 	@if python3 scripts/check_flow.py --reports tests/cases/flow_reports_bad --pending /dev/null \
@@ -53,11 +56,24 @@ check-flow-bad:
 	  cat build/check_flow_bad.log; echo "check-flow-bad: the bad reports passed"; exit 1; fi
 	@grep -q '^FAIL .*global-route overflow' build/check_flow_bad.log \
 	  || { cat build/check_flow_bad.log; echo "check-flow-bad: the overflow was not failed"; exit 1; }
+	@grep -q '^FAIL .*scan-shift hold' build/check_flow_bad.log \
+	  || { cat build/check_flow_bad.log; echo "check-flow-bad: the scan-shift hold miss was not failed"; exit 1; }
 	@grep -c '^FAIL' build/check_flow_bad.log | xargs echo "check-flow-bad: caught, failures:"
 	@python3 scripts/check_flow.py --reports tests/cases/flow_reports_bad --pending /dev/null \
 	  --overflow tests/cases/flow_overflow_unread/overflow.rpt > build/check_flow_bad.log 2>&1; status=$$?; \
 	  [ $$status = 2 ] || { cat build/check_flow_bad.log; echo "check-flow-bad: an unreadable overflow report gave status $$status, not 2"; exit 1; }
 	@echo "check-flow-bad: an unreadable overflow report fails as unread"
+	@python3 scripts/check_flow.py --reports $(FLOW_SHIFT_BAD) --pending /dev/null > build/check_flow_bad.log 2>&1; status=$$?; \
+	  [ $$status = 1 ] && grep -q '^FAIL .*scan-shift setup' build/check_flow_bad.log \
+	  || { cat build/check_flow_bad.log; echo "check-flow-bad: a scan-shift setup miss gave status $$status, not a failure"; exit 1; }
+	@grep '^FAIL' build/check_flow_bad.log | sed 's/^/check-flow-bad: caught, /'
+	@python3 scripts/check_flow.py --reports $(FLOW_SHIFT_BAD) --pending $(FLOW_SHIFT_BAD)/pending > build/check_flow_bad.log 2>&1; status=$$?; \
+	  [ $$status = 0 ] && grep -q '^open .*scan-shift setup' build/check_flow_bad.log \
+	  || { cat build/check_flow_bad.log; echo "check-flow-bad: a listed scan-shift setup miss was not held open (status $$status)"; exit 1; }
+	@python3 scripts/check_flow.py --reports tests/cases/flow_shift_missing --pending /dev/null > build/check_flow_bad.log 2>&1; status=$$?; \
+	  [ $$status = 2 ] && grep -q 'final_shift_slack.rpt' build/check_flow_bad.log \
+	  || { cat build/check_flow_bad.log; echo "check-flow-bad: a missing scan-shift report gave status $$status, not 2"; exit 1; }
+	@echo "check-flow-bad: a missing scan-shift report fails as unread"
 
 # Checks of the routed layout that sign-off does not make, each with its bad input
 OWN_CHECKS := check-flow check-flow-bad check-targets check-targets-bad scan-sim scan-sim-bad \
@@ -109,12 +125,14 @@ signoff-runs:
 	  signoff run $(C0_SIGNOFF_CONFIG) -D c0=$(C0_LAYOUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  exit $$status
 
-# The own checks, proofs and views of the four revisions, one after another.
+# The own checks, proofs and views of the four revisions, and the four-state reset bench
+# on the patched RTL of B1 and C0, one after another.
 signoff-extras:
 	@status=0; \
 	  $(SIGNOFF_SUBMAKE) -j 1 own-checks || status=1; \
 	  $(SIGNOFF_SUBMAKE) -j 1 b0-checks equiv-b0 || status=1; \
 	  $(SIGNOFF_SUBMAKE) -j 1 b1-checks || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 b1-sim-reset || status=1; \
 	  $(SIGNOFF_SUBMAKE) -j 1 c0-own-checks || status=1; \
 	  $(SIGNOFF_SUBMAKE) -j 1 equiv-c0 || status=1; \
 	  $(SIGNOFF_SUBMAKE) -j 1 handoff check-lef-pins || status=1; \
@@ -145,7 +163,8 @@ ci: signoff-bench signoff-mutants sim-reset sim-reset-bad synth
 	$(MAKE) -k $(OWN_CHECKS)
 	$(MAKE) ci-c0
 
-ci-c0: c0-bench c0-synth
+# C0 carries B1's patched RTL, so its reset bench is B1's.
+ci-c0: c0-bench c0-synth b1-sim-reset
 	$(MAKE) c0-route
 	$(MAKE) c0-eco-db
 	$(MAKE) signoff-early-c0

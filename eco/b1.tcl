@@ -170,6 +170,10 @@ read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 1 > $reports/final_slack.rpt
 report_worst_slack -min -digits 1 >> $reports/final_slack.rpt
 report_tns -digits 1 >> $reports/final_slack.rpt
+read_sdc $::env(SCAN_SDC_FILE)
+report_worst_slack -max -digits 1 > $reports/final_shift_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/final_shift_slack.rpt
+read_sdc $::env(SDC_FILE)
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 \
     > $reports/eco_setup_$scene.rpt

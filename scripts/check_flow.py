@@ -8,6 +8,8 @@ from pathlib import Path
 PENDING_KEYS = {
     "setup": "flow_setup_slack",
     "hold": "flow_hold_slack",
+    "shift_setup": "flow_shift_setup_slack",
+    "shift_hold": "flow_shift_hold_slack",
     "drc": "flow_router_drc",
     "antenna": "flow_antenna",
     "overflow": "global_route_overflow",
@@ -65,6 +67,7 @@ def main():
     try:
         pending = read_pending(args.pending) if Path(args.pending).exists() else set()
         setup, hold = read_slack(reports / "final_slack.rpt")
+        shift_setup, shift_hold = read_slack(reports / "final_shift_slack.rpt")
         drc = count_entries(reports / "route_drc.rpt", r"^\s*violation type:")
         antenna = count_entries(reports / "antenna.rpt", r"^\s*(Net|Pin)\b|violation")
         overflow = read_overflow(Path(args.overflow)) if args.overflow else None
@@ -75,6 +78,8 @@ def main():
     figures = {
         "setup": (setup, setup >= 0.0, f"worst setup slack {setup:.1f} ps"),
         "hold": (hold, hold >= 0.0, f"worst hold slack {hold:.1f} ps"),
+        "shift_setup": (shift_setup, shift_setup >= 0.0, f"worst scan-shift setup slack {shift_setup:.1f} ps"),
+        "shift_hold": (shift_hold, shift_hold >= 0.0, f"worst scan-shift hold slack {shift_hold:.1f} ps"),
         "drc": (drc, drc == 0, f"{drc} router DRC violations"),
         "antenna": (antenna, antenna == 0, f"{antenna} antenna violations"),
     }
