@@ -59,10 +59,14 @@ follows.
        every 200 cycles makes nearly every 250-cycle walk of another domain
        fail.
      - medium
-     - Retired slots keep descriptor and epoch until reuse. A fill is
-       dropped only on a match, or when older than the newest descriptor no
-       longer kept.
-     - +test=fills
+     - Retired slots keep descriptor and epoch until reuse. A descriptor
+       lost on reuse is merged into a four-entry lost record with one entry
+       per domain, and a fill is dropped only on a match with a slot or an
+       entry. Only when a fifth domain loses a descriptor does the floor
+       drop older fills of every domain.
+     - +test=fills, +test=fill_domains at 8 and 2 slots (make
+       sim-slots2), formal proofs of the fill rule and of the lost record
+       (make formal), Murphi models (make model)
    * - 6
      - Registered readys stay high for two to three cycles after ``rst_n``
        falls, and a wait descriptor taken then is erased.

@@ -503,8 +503,9 @@ Fills
 
 Fills wait in a two-entry buffer with a registered ready, and only the older
 one asks for a bank. A fill asks, or is dropped, only in a cycle that
-follows one in which it was already the older fill, was not granted and no
-slot was activated. It is dropped if the rule of section Fill Drop held in
+follows one in which it was already the older fill, was not granted, no
+slot was activated and no lost descriptor was merged (section Lost Record).
+It is dropped if the rule of section Fill Drop held in
 that cycle, and a fill with ``wf_target`` 3 counts as one whose rule holds.
 A granted fill leaves the buffer at the end of the cycle after its grant,
 and a dropped one at the end of the cycle of its drop. Each fill is written
@@ -537,10 +538,13 @@ holds for a fill when any of these is true:
 1. E after EP.
 2. The fill matches an active slot.
 3. The fill matches a retained slot whose activation epoch is after E.
-4. ``lost_valid`` is set and ``lost_epoch`` is after E.
+4. The fill matches the input register or an entry of the lost record,
+   and its epoch is after E.
+5. The floor of the lost record is set and after E.
 
 The fill is matched as an entry with valid = 1, its own DID, PASID and vpn,
-and its size (1 for the walk cache). A fill is dropped if the rule holds in
+and its size (1 for the walk cache), against a slot or record entry as in
+section Slot Match. A fill is dropped if the rule holds in
 the cycle of its grant, with the slot state of that cycle, and is written
 otherwise. A fill may also be dropped on the rule of an earlier cycle of
 its wait, so a fill for which the rule has just stopped holding may still be
@@ -641,10 +645,43 @@ against. Per port, ``rsp_epoch`` never decreases (modulo 2^32) from one
 response to the next.
 
 A slot's descriptor and activation epoch stay retained after it retires,
-until the slot is reused. When a reused slot held a retained descriptor,
-``lost_valid`` is set and ``lost_epoch`` takes that descriptor's activation
-epoch. EP, ``lost_valid`` and ``lost_epoch`` are internal and are reached by
-the testbench only through the rule of section Fill Drop.
+until the slot is reused. A retained descriptor that an activation
+overwrites is lost, and the lost record keeps it (section Lost Record). EP
+and the lost record are internal and are reached by the testbench only
+through the rule of section Fill Drop.
+
+Lost Record
+-----------
+
+The lost record has four entries and a floor, all empty after ``rst_n``. An
+entry holds the fields of a descriptor that a match uses (base, size_log2,
+DID, PASID, global) and an epoch. A descriptor D with activation epoch A
+that an activation loses is held in the record's input register until the
+next edge, where it is merged into the entries by the first of these that
+applies:
+
+1. An entry holds D's DID. D is merged into it: the entry takes D's base,
+   PASID and A, its size_log2 becomes the largest of its own, D's and the
+   bit position above the highest bit in which the two bases differ (0 if
+   none), and its global is set if either was global or their PASIDs
+   differ.
+2. An entry is free. D and A are written into the free entry of lowest
+   index.
+3. The entry written least recently is replaced by D and A, and the floor
+   is set to that entry's epoch.
+
+The merge is the edge after the loss, so the input register and the
+entries change only at an activation and in the cycle after one that lost a
+descriptor. At every activation, once EP has stepped, an entry or a floor
+whose epoch is EP - 2^31 is cleared, before a merge at the same edge. No entry holds the DID of another, so an entry
+covers every lost descriptor of its domain that has not been given up to
+the floor, with the newest activation epoch among them.
+
+A fill is therefore dropped by clause 4 for a lost descriptor that it does
+not match only when a descriptor of its own DID was merged into the entry.
+Clause 5 drops a fill only after descriptors of at least five DIDs, each
+activated after E, have been lost. While at most four domains lose
+descriptors, no fill is dropped because another domain invalidates.
 
 
 Register Ring

@@ -51,9 +51,9 @@ synchronizers sit behind wrappers.
        epoch
      - channel and channel mouth
    * - ``slot_matcher``
-     - 200
+     - 205
      - one entry against one slot (8 slots x 6 ways x 4 banks, plus 8 for
-       the fill check)
+       the fill check and 5 for the fill check against the lost record)
      - beside each macro pair, and in the fill port
    * - ``inval_queue``
      - 1
@@ -61,7 +61,8 @@ synchronizers sit behind wrappers.
      - east end of the band
    * - ``sweep_ctrl``
      - 1
-     - central slot table, cursors, epoch, activation and retire
+     - central slot table, lost record, cursors, epoch, activation and
+       retire
      - band centre
    * - ``completion_port``
      - 1
@@ -226,10 +227,12 @@ the SRAM writes it one edge later.
 The drop rule (Interface Specification, section Fill Drop) is evaluated
 every cycle on the older fill and registered. The fill asks its bank only
 when, in the cycle before, it was already the older fill, the rule did not
-hold and no slot was activated. It is dropped in a cycle that follows one in
-which the rule held. Only an activation can make the rule start to hold,
-because EP, ``lost_valid`` and ``lost_epoch`` change only then, and a
-retirement can only move a match from clause 2 to clause 3 or end it. A
+hold, no slot was activated and no lost descriptor was merged. It is
+dropped in a cycle that follows one in which the rule held. Only an
+activation or a merge can make the rule start to hold, because EP and the
+lost record change only then. A retirement can only
+move a match from clause 2 to clause 3 or end it, and a reuse moves a match
+of clause 3 to clause 4 or 5. A
 granted fill therefore never meets a rule that holds in its grant cycle, and
 the bench asserts this. Registering the check keeps the matchers and the
 32-bit epoch comparison off the grant path. In front of the grant they would
@@ -255,10 +258,10 @@ epoch until it is reused.
 
 In a cycle where the queue has a descriptor and fewer than ``SWEEP_SLOTS``
 slots are active, the slot at ``tail`` is activated (at most one per cycle).
-If it still held a retained descriptor, that descriptor is lost, and
-``lost_valid`` and ``lost_epoch`` record the activation epoch of the newest
-lost descriptor. The central table in ``sweep_ctrl`` and the copies in the
-four banks are written at the same edge.
+If it still held a retained descriptor, that descriptor is lost and is
+merged into the lost record (Interface Specification, section Lost Record),
+which ``sweep_ctrl`` holds beside the central table. The central table, the
+record and the copies in the four banks are written at the same edge.
 
 Cursors and clears
 ------------------
@@ -383,7 +386,7 @@ central EP, a lookup checked against the bank's old slot copy could return
 an epoch that already counted a slot activated a cycle later, and its fill
 would then be kept after that slot's wait had completed.
 
-The fill-drop rule has four clauses. Their reasons are these:
+The fill-drop rule has five clauses. Their reasons are these:
 
 - Clause 1 (E after EP) drops a fill that carries an epoch from before a
   core reset. It is defence in depth only, because it catches only epochs
@@ -393,13 +396,34 @@ The fill-drop rule has four clauses. Their reasons are these:
   while the slot's sweep was still running.
 - Clause 3 (matches a retained slot activated after E) covers a walk that
   started before an activation whose sweep has since retired.
-- Clause 4 (``lost_valid`` and ``lost_epoch`` after E) covers retired
-  descriptors that are no longer retained. Slots are reused in activation
-  order, so ``lost_epoch`` is the newest such activation.
+- Clause 4 (matches an entry of the lost record activated after E) covers
+  retired descriptors that are no longer retained. The record keeps one
+  entry per domain, and merges a domain's descriptors into the smallest
+  aligned range that covers them.
+- Clause 5 (the record's floor after E) covers an entry that was given up
+  when a fifth domain lost a descriptor. It is the only clause that drops
+  fills of every domain.
 
 A fill is not dropped for an activation that it does not match. Dropping
 every fill on any activation would drop nearly all fills of one domain
-while another domain unmaps often.
+while another domain unmaps often. The record bounds the exceptions. A
+merged entry may drop a fill of its own domain that none of the merged
+descriptors matches, and the floor drops fills of every domain, but only
+after descriptors of five domains have been lost since the fill's miss.
+
+The record's four entries hold 121 bits each. A lost descriptor waits a
+cycle in the record's input register, which the fill check matches like an
+entry, and is merged at the next edge from registers alone (the input
+register, the entries and the order of their writes). Merged in the
+activation cycle, behind the tail slot's select, the path does not fit the
+833 ps cycle. Since the merge can widen an entry or
+set the floor, the fill port does not ask in the cycle after a merge, as
+after an activation.
+
+Entries and the floor are cleared 2^31 activations after their epoch,
+because the modular order would otherwise read an old epoch as a recent
+one and drop every matching fill for the next 2^31 activations. No fill
+can be that old, because every walk completes within 2^31 activations.
 
 "After" is the sign of the 32-bit modular difference. At one invalidation
 per microsecond the epoch wraps in about 72 minutes, and a plain magnitude
@@ -463,7 +487,7 @@ Core reset alone
 ----------------
 
 ``rst_n`` clears every core-domain register: queue, slots, central table,
-bank copies, EP, ``lost_valid``, cursors, arbiters, pipelines, skid buffers,
+bank copies, EP, the lost record, cursors, arbiters, pipelines, skid buffers,
 the fill register, the completion FIFO, LFSRs, counters and the core side of
 the crossing. After release, the block writes every entry invalid. All
 banks write all six ways of set k at once, for k from 0 to 255, which takes

@@ -227,11 +227,21 @@ module almandine_iotlb #(
   slot_desc_t [SWEEP_SLOTS-1:0]  slot_desc;
   logic [SWEEP_SLOTS-1:0][31:0]  slot_epoch;
   logic [31:0]                   epoch;
-  logic                          lost_valid;
-  logic [31:0]                   lost_epoch;
+
+  localparam int LOST_ENTRIES = 4;
+
+  logic [LOST_ENTRIES-1:0]       lost_valid;
+  slot_desc_t [LOST_ENTRIES-1:0] lost_desc;
+  logic [LOST_ENTRIES-1:0][31:0] lost_epoch;
+  logic                          lost_pending_valid;
+  slot_desc_t                    lost_pending_desc;
+  logic [31:0]                   lost_pending_epoch;
+  logic                          floor_valid;
+  logic [31:0]                   floor_epoch;
 
   sweep_ctrl #(
-    .SLOTS (SWEEP_SLOTS)
+    .SLOTS        (SWEEP_SLOTS),
+    .LOST_ENTRIES (LOST_ENTRIES)
   ) u_sweep (
     .clk                 (clk),
     .rst                 (core_rst),
@@ -260,7 +270,13 @@ module almandine_iotlb #(
     .slot_epoch          (slot_epoch),
     .epoch               (epoch),
     .lost_valid          (lost_valid),
-    .lost_epoch          (lost_epoch)
+    .lost_desc           (lost_desc),
+    .lost_epoch          (lost_epoch),
+    .lost_pending_valid  (lost_pending_valid),
+    .lost_pending_desc   (lost_pending_desc),
+    .lost_pending_epoch  (lost_pending_epoch),
+    .floor_valid         (floor_valid),
+    .floor_epoch         (floor_epoch)
   );
 
   // COMPLETION LINK
@@ -294,7 +310,8 @@ module almandine_iotlb #(
   logic             fill_dropped;
 
   fill_port #(
-    .SLOTS (SWEEP_SLOTS)
+    .SLOTS        (SWEEP_SLOTS),
+    .LOST_ENTRIES (LOST_ENTRIES)
   ) u_fill (
     .clk            (clk),
     .rst            (core_rst),
@@ -313,7 +330,13 @@ module almandine_iotlb #(
     .slot_epoch     (slot_epoch),
     .epoch          (epoch),
     .lost_valid     (lost_valid),
+    .lost_desc      (lost_desc),
     .lost_epoch     (lost_epoch),
+    .lost_pending_valid (lost_pending_valid),
+    .lost_pending_desc  (lost_pending_desc),
+    .lost_pending_epoch (lost_pending_epoch),
+    .floor_valid    (floor_valid),
+    .floor_epoch    (floor_epoch),
     .slot_activate  (slot_activate),
     .bank_request   (fill_bank_request),
     .head_set       (fill_set),

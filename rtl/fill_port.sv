@@ -1,6 +1,7 @@
 // Walker fill port: buffer, drop check against the slot table, bank request.
 module fill_port #(
-  parameter int SLOTS = 6
+  parameter int SLOTS = 6,
+  parameter int LOST_ENTRIES = 4
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -22,8 +23,14 @@ module fill_port #(
   input  iotlb_pkg::slot_desc_t [SLOTS-1:0] slot_desc,
   input  logic [SLOTS-1:0][31:0]            slot_epoch,
   input  logic [31:0]                       epoch,
-  input  logic                              lost_valid,
-  input  logic [31:0]                       lost_epoch,
+  input  logic [LOST_ENTRIES-1:0]           lost_valid,
+  input  iotlb_pkg::slot_desc_t [LOST_ENTRIES-1:0] lost_desc,
+  input  logic [LOST_ENTRIES-1:0][31:0]     lost_epoch,
+  input  logic                              lost_pending_valid,
+  input  iotlb_pkg::slot_desc_t             lost_pending_desc,
+  input  logic [31:0]                       lost_pending_epoch,
+  input  logic                              floor_valid,
+  input  logic [31:0]                       floor_epoch,
   input  logic                              slot_activate,
 
   // BANK ARBITERS
@@ -74,6 +81,9 @@ module fill_port #(
   logic             skid_load;
   logic [SLOTS-1:0] match;
   logic [SLOTS-1:0] newer;
+  logic [LOST_ENTRIES-1:0] lost_match;
+  logic [LOST_ENTRIES-1:0] lost_newer;
+  logic             pending_match;
   logic             drop_now;
   logic             drop_q;
   logic             checked_q;
@@ -167,12 +177,40 @@ module fill_port #(
     assign newer[s] = after(slot_epoch[s], head.epoch);
   end
 
-  assign drop_now = (|(match & slot_active)) | (|(match & ~slot_active & newer)) | (lost_valid & after(lost_epoch, head.epoch)) | after(head.epoch, epoch) | (head.target == 2'd3);
+  for (genvar l = 0; l < LOST_ENTRIES; l++) begin : gen_lost
+    slot_matcher u_match (
+      .slot_active (lost_valid[l]),
+      .slot        (lost_desc[l]),
+      .valid       (1'b1),
+      .size        (check_size),
+      .did         (head.did),
+      .pasid       (head.pasid),
+      .vpn         (head.vpn),
+      .match       (lost_match[l])
+    );
+
+    assign lost_newer[l] = after(lost_epoch[l], head.epoch);
+  end
+
+  slot_matcher u_pending_match (
+    .slot_active (lost_pending_valid),
+    .slot        (lost_pending_desc),
+    .valid       (1'b1),
+    .size        (check_size),
+    .did         (head.did),
+    .pasid       (head.pasid),
+    .vpn         (head.vpn),
+    .match       (pending_match)
+  );
+
+  assign drop_now = (|(match & slot_active)) | (|(match & ~slot_active & newer)) | (|(lost_match & lost_newer))
+                    | (pending_match & after(lost_pending_epoch, head.epoch)) | (floor_valid & after(floor_epoch, head.epoch)) | after(head.epoch, epoch) | (head.target == 2'd3);
 
   // CHECK REGISTER
-  // The rule is evaluated a cycle ahead and registered. Only an activation
-  // can make it start to hold, so the registered result is not used in the
-  // cycle after an activation, nor for a head that has just been loaded.
+  // The rule is evaluated a cycle ahead and registered. Only an activation or
+  // the merge of a lost descriptor a cycle later can make it start to hold, so
+  // the registered result is not used in the cycle after either, nor for a
+  // head that has just been loaded.
   always_ff @(posedge clk)
     drop_q <= drop_now;
 
@@ -180,7 +218,7 @@ module fill_port #(
     if (rst)
       checked_q <= 1'b0;
     else
-      checked_q <= head_valid & ~pop & ~granted & ~slot_activate;
+      checked_q <= head_valid & ~pop & ~granted & ~slot_activate & ~lost_pending_valid;
 
   // A granted fill leaves the buffer one cycle after its grant, so the grant
   // does not reach the enables of the buffer registers. The check flag keeps

@@ -1,6 +1,7 @@
 // Sweep slots, activation epoch, bank cursors and the post-reset init.
 module sweep_ctrl #(
-  parameter int SLOTS = 6
+  parameter int SLOTS = 6,
+  parameter int LOST_ENTRIES = 4
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -40,8 +41,16 @@ module sweep_ctrl #(
   output iotlb_pkg::slot_desc_t [SLOTS-1:0] slot_desc,
   output logic [SLOTS-1:0][31:0]            slot_epoch,
   output logic [31:0]                       epoch,
-  output logic                              lost_valid,
-  output logic [31:0]                       lost_epoch
+
+  // LOST RECORD
+  output logic [LOST_ENTRIES-1:0]           lost_valid,
+  output iotlb_pkg::slot_desc_t [LOST_ENTRIES-1:0] lost_desc,
+  output logic [LOST_ENTRIES-1:0][31:0]     lost_epoch,
+  output logic                              lost_pending_valid,
+  output iotlb_pkg::slot_desc_t             lost_pending_desc,
+  output logic [31:0]                       lost_pending_epoch,
+  output logic                              floor_valid,
+  output logic [31:0]                       floor_epoch
 );
 
   localparam int DONE_DELAY = 6;    // sweep read grant to done: clear at 3, lookups drained at 6
@@ -67,6 +76,7 @@ module sweep_ctrl #(
   logic [31:0]                       epoch_q;         // EP
   logic [31:0]                       epoch_next;      // EP + 1, kept in a register for the broadcast
   logic [31:0]                       tail_epoch;
+  iotlb_pkg::slot_desc_t             tail_desc;
   logic [31:0]                       head_epoch;
   logic                              tail_busy;
   logic                              tail_retained;
@@ -84,10 +94,12 @@ module sweep_ctrl #(
 
   always_comb begin
     tail_epoch = '0;
+    tail_desc = '0;
     head_epoch = '0;
     cpl_token = '0;
     for (int s = 0; s < SLOTS; s++) begin
       tail_epoch = tail_epoch | ({32{tail_select[s]}} & slot_epoch[s]);
+      tail_desc = tail_desc | ({$bits(iotlb_pkg::slot_desc_t){tail_select[s]}} & slot_desc[s]);
       head_epoch = head_epoch | ({32{head_select[s]}} & slot_epoch[s]);
       cpl_token = cpl_token | ({32{head_select[s]}} & token[s]);
     end
@@ -117,18 +129,139 @@ module sweep_ctrl #(
       epoch_next <= epoch_next + 32'd1;
     end
 
-  // LOST DESCRIPTOR
+  // LOST RECORD
+  // A retained descriptor overwritten by an activation is held as it is for a
+  // cycle and then merged into the entry of its domain, as the smallest
+  // aligned range that covers both. With every entry taken by another domain,
+  // the entry written least recently is given up and its epoch becomes the
+  // floor, which drops every older fill. The merge is a cycle late to keep it
+  // off the activation path, and the fill port does not ask in the cycle
+  // after it, as after an activation.
+  // An entry or floor 2^31 activations old is cleared, because every walk ends
+  // within that many activations and the modular order would then read the
+  // old epoch as a recent one.
+  logic                                lose;
+  logic [31:0]                         expire_epoch;
+  logic [LOST_ENTRIES-1:0]             live;
+  logic [LOST_ENTRIES-1:0]             same;
+  logic [LOST_ENTRIES-1:0]             free_entry;
+  logic [LOST_ENTRIES-1:0]             oldest;
+  logic [LOST_ENTRIES-1:0]             replace;
+  logic [LOST_ENTRIES-1:0]             write;
+  logic [LOST_ENTRIES-1:0][LOST_ENTRIES-1:0] written_before;   // row entry written before column entry
+  iotlb_pkg::slot_desc_t [LOST_ENTRIES-1:0] merged_desc;
+  iotlb_pkg::slot_desc_t               new_desc;
+  logic                                evict;
+  logic [31:0]                         oldest_epoch;
+
+  assign lose = activate & tail_retained;
+  assign expire_epoch = {~epoch_next[31], epoch_next[30:0]};
+
+  // PENDING DESCRIPTOR
   always_ff @(posedge clk)
     if (rst)
-      lost_valid <= 1'b0;
-    else if (activate & tail_retained)
-      lost_valid <= 1'b1;
+      lost_pending_valid <= 1'b0;
+    else
+      lost_pending_valid <= lose;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
+      lost_pending_desc <= '0;
+      lost_pending_epoch <= '0;
+    end else if (lose) begin
+      lost_pending_desc <= tail_desc;
+      lost_pending_epoch <= tail_epoch;
+    end
+
+  // ENTRY CHOICE
+  always_comb begin
+    oldest_epoch = '0;
+    for (int i = 0; i < LOST_ENTRIES; i++) begin
+      live[i] = lost_valid[i] & ~(activate & (lost_epoch[i] == expire_epoch));
+      same[i] = live[i] & (lost_desc[i].did == lost_pending_desc.did);
+      oldest[i] = 1'b1;
+      for (int j = 0; j < LOST_ENTRIES; j++)
+        if (j != i) oldest[i] = oldest[i] & written_before[i][j];
+      oldest_epoch = oldest_epoch | ({32{oldest[i]}} & lost_epoch[i]);
+    end
+  end
+
+  always_comb begin
+    free_entry = '0;
+    for (int i = LOST_ENTRIES - 1; i >= 0; i--)
+      if (!live[i]) free_entry = LOST_ENTRIES'(1) << i;
+  end
+
+  assign replace = (|same) ? same : (|free_entry) ? free_entry : oldest;
+  assign write = {LOST_ENTRIES{lost_pending_valid}} & replace;
+  assign evict = lost_pending_valid & ~(|same) & ~(|free_entry);
+
+  // MERGE
+  // Each entry's merge is formed beside the domain compare, and the compare
+  // then selects one.
+  for (genvar i = 0; i < LOST_ENTRIES; i++) begin : gen_merge
+    logic [44:0] base_differ;
+    logic [5:0]  span;
+    logic [5:0]  size;
+
+    assign base_differ = lost_desc[i].base ^ lost_pending_desc.base;
+
+    always_comb begin
+      span = '0;
+      for (int b = 0; b < 45; b++)
+        if (base_differ[b]) span = 6'(b + 1);
+    end
+
+    always_comb begin
+      size = lost_pending_desc.size_log2;
+      if (lost_desc[i].size_log2 > size) size = lost_desc[i].size_log2;
+      if (span > size) size = span;
+    end
+
+    always_comb begin
+      merged_desc[i] = lost_pending_desc;
+      merged_desc[i].size_log2 = size;
+      merged_desc[i].global_match = lost_desc[i].global_match | lost_pending_desc.global_match
+                                    | (lost_desc[i].pasid != lost_pending_desc.pasid);
+    end
+  end
+
+  always_comb begin
+    new_desc = (|same) ? '0 : lost_pending_desc;
+    for (int i = 0; i < LOST_ENTRIES; i++)
+      new_desc = new_desc | ({$bits(iotlb_pkg::slot_desc_t){same[i]}} & merged_desc[i]);
+  end
+
+  // RECORD STATE
+  always_ff @(posedge clk)
+    if (rst) begin
+      lost_valid <= '0;
+      lost_desc <= '0;
       lost_epoch <= '0;
-    else if (activate & tail_retained)
-      lost_epoch <= tail_epoch;
+      written_before <= '0;
+    end else
+      for (int i = 0; i < LOST_ENTRIES; i++) begin
+        lost_valid[i] <= live[i] | write[i];
+        if (write[i]) begin
+          lost_desc[i] <= new_desc;
+          lost_epoch[i] <= lost_pending_epoch;
+        end
+        for (int j = 0; j < LOST_ENTRIES; j++)
+          if (write[i] & (j != i)) begin
+            written_before[i][j] <= 1'b0;
+            written_before[j][i] <= 1'b1;
+          end
+      end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      floor_valid <= 1'b0;
+      floor_epoch <= '0;
+    end else if (evict) begin
+      floor_valid <= 1'b1;
+      floor_epoch <= oldest_epoch;
+    end else if (activate & (floor_epoch == expire_epoch))
+      floor_valid <= 1'b0;
 
   // SLOT STATE
   assign active_next = (active & ~slot_retire) | ({SLOTS{activate}} & tail_select);
