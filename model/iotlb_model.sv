@@ -5,7 +5,12 @@ package iotlb_model_pkg;
   localparam int SETS = 256;
   localparam int WAYS = 6;
   localparam int TLB_WAYS = 4;
-  localparam int SLOTS = 8;                 // SWEEP_SLOTS of the design
+`ifdef BENCH_SLOTS
+  localparam int SLOTS = `BENCH_SLOTS;      // SWEEP_SLOTS of the design
+`else
+  localparam int SLOTS = 8;
+`endif
+  localparam int LOST_ENTRIES = 4;
   localparam int QUEUE_DEPTH = 12;
   localparam int INIT_CYCLES = 256;
 
@@ -188,6 +193,105 @@ package iotlb_model_pkg;
     endfunction
   endclass
 
+  // LOST RECORD
+  // One state of the record. A step writes new entry objects and never changes old ones, so a copy
+  // can share its entries with the state it was taken from.
+  class lost_record;
+    inval_desc entries[LOST_ENTRIES];     // null when free
+    int written[LOST_ENTRIES];            // number of the loss that last wrote the entry
+    bit floor_valid;
+    logic [31:0] floor_epoch;
+
+    function new();
+      foreach (entries[i]) begin
+        entries[i] = null;
+        written[i] = 0;
+      end
+      floor_valid = 0;
+      floor_epoch = '0;
+    endfunction
+
+    function lost_record copy();
+      lost_record next;
+      next = new();
+      foreach (entries[i]) begin
+        next.entries[i] = entries[i];
+        next.written[i] = written[i];
+      end
+      next.floor_valid = floor_valid;
+      next.floor_epoch = floor_epoch;
+      return next;
+    endfunction
+
+    // EP after the step of an activation
+    function void expire(logic [31:0] epoch);
+      logic [31:0] oldest;
+      oldest = epoch ^ 32'h8000_0000;
+      foreach (entries[i]) if (entries[i] != null && entries[i].epoch == oldest) entries[i] = null;
+      if (floor_valid && floor_epoch == oldest) floor_valid = 0;
+    endfunction
+
+    function void lose(inval_desc desc, int order);
+      inval_desc entry;
+      int target;
+      entry = new();
+      entry.base = desc.base;
+      entry.size_log2 = desc.size_log2;
+      entry.did = desc.did;
+      entry.pasid = desc.pasid;
+      entry.global_match = desc.global_match;
+      entry.index = desc.index;
+      entry.epoch = desc.epoch;
+      target = -1;
+      foreach (entries[i]) if (target < 0 && entries[i] != null && entries[i].did == desc.did) target = i;
+
+      // MERGE
+      if (target >= 0) begin
+        logic [44:0] differ;
+        int span;
+        differ = entries[target].base ^ desc.base;
+        span = 0;
+        for (int b = 0; b < 45; b++) if (differ[b]) span = b + 1;
+        if (entries[target].size_log2 > entry.size_log2) entry.size_log2 = entries[target].size_log2;
+        if (span > int'(entry.size_log2)) entry.size_log2 = 6'(span);
+        entry.global_match = entries[target].global_match || desc.global_match || entries[target].pasid != desc.pasid;
+      end
+
+      // FREE ENTRY
+      if (target < 0) foreach (entries[i]) if (target < 0 && entries[i] == null) target = i;
+
+      // REPLACEMENT
+      if (target < 0) begin
+        target = 0;
+        foreach (entries[i]) if (written[i] < written[target]) target = i;
+        floor_valid = 1;
+        floor_epoch = entries[target].epoch;
+      end
+
+      entries[target] = entry;
+      written[target] = order;
+    endfunction
+
+    // clauses 4 and 5 of the drop rule
+    function bit drops(cache_entry fill, logic [31:0] e);
+      if (floor_valid && epoch_after(floor_epoch, e)) return 1;
+      foreach (entries[i])
+        if (entries[i] != null && epoch_after(entries[i].epoch, e) && entries[i].covers(fill.vpn, fill.size, fill.did, fill.pasid))
+          return 1;
+      return 0;
+    endfunction
+
+    function string describe();
+      string text;
+      text = floor_valid ? $sformatf("floor %0d", floor_epoch) : "no floor";
+      foreach (entries[i])
+        if (entries[i] != null)
+          text = {text, $sformatf("; entry %0d did=%h pasid=%h base=%h log2=%0d%s epoch %0d", i, entries[i].did, entries[i].pasid,
+                                  entries[i].base, entries[i].size_log2, entries[i].global_match ? " global" : "", entries[i].epoch)};
+      return text;
+    endfunction
+  endclass
+
   class way_write;
     cache_entry entry;         // null: the way was written invalid
     longint t_lo, t_hi;        // edge of the SRAM write
@@ -327,6 +431,7 @@ package iotlb_model_pkg;
 
     // descriptors since the last core reset, in acceptance order
     inval_desc descs[$];
+    lost_record lost_states[$];         // the lost record after each number of losses, built when asked
     int next_wait;                      // index into descs from which the next completion is looked for
     longint completion_k[$];            // acceptance edge of each completed wait, by completion
     longint completion_c[$];            // edge of that completion
@@ -395,6 +500,12 @@ package iotlb_model_pkg;
     // RESET
     function void clear_state(longint at);
       descs.delete();
+      lost_states.delete();
+      begin
+        lost_record empty;
+        empty = new();
+        lost_states.push_back(empty);
+      end
       next_wait = 0;
       history.delete();
       for (int b = 0; b < BANKS; b++) begin
@@ -632,11 +743,27 @@ package iotlb_model_pkg;
       return fill;
     endfunction
 
+    // Every activation after the first SLOTS reuses the slot of the descriptor SLOTS before it, so
+    // the record after k losses follows from the first k descriptors alone.
+    function lost_record lost_after(int k);
+      while (lost_states.size() <= k) begin
+        lost_record next;
+        int count;
+        count = lost_states.size();
+        next = lost_states[count - 1].copy();
+        next.expire(32'(count + SLOTS));
+        next.lose(descs[count - 1], count);
+        lost_states.push_back(next);
+      end
+      return lost_states[k];
+    endfunction
+
     // Rule of the fill check at the state after edge t, as (possible, certain).
     function void fill_rule(fill_record fill, bit match[], int first, int last, longint t, output bit possible, output bit certain);
       logic [31:0] e;
       int n;
       int low, high;
+      bit record_all;
       e = fill.epoch;
       n = descs.size();
       possible = 0;
@@ -650,26 +777,37 @@ package iotlb_model_pkg;
       if (epoch_after(e, 32'(low))) possible = 1;
       if (epoch_after(e, 32'(high))) certain = 1;
       for (int i = first; i <= last; i++) begin
-        bit act_p, act_c, ret_p, ret_c, lost_p, lost_c;
+        bit act_p, act_c, ret_p, ret_c;
         act_p = descs[i].act_lo <= t;
         act_c = descs[i].act_hi <= t;
         ret_p = descs[i].ret_lo <= t;
         ret_c = descs[i].ret_hi <= t;
-        lost_p = (i + SLOTS < n) && descs[i+SLOTS].act_lo <= t;
-        lost_c = (i + SLOTS < n) && descs[i+SLOTS].act_hi <= t;
+        if (!match[i - first]) continue;
         if (epoch_after(descs[i].epoch, e)) begin
-          if (match[i - first]) begin
-            possible |= act_p;
-            certain |= act_c;
-          end else begin
-            possible |= lost_p;
-            certain |= lost_c;
-          end
-        end else if (match[i - first]) begin
+          possible |= act_p;
+          certain |= act_c;
+        end else begin
           possible |= act_p && !ret_c;
           certain |= act_c && !ret_p;
         end
       end
+
+      // LOST RECORD
+      // The k-th loss waits a cycle in the input register before its merge, so for a count of k
+      // the weaker state is the record of k - 1 losses with that descriptor as it is.
+      record_all = 1;
+      for (int k = (low > SLOTS ? low - SLOTS : 0); k <= (high > SLOTS ? high - SLOTS : 0); k++) begin
+        bit merged, held;
+        merged = lost_after(k).drops(fill.entry, e);
+        held = 0;
+        if (k > 0)
+          held = lost_after(k - 1).drops(fill.entry, e)
+                 || (epoch_after(descs[k-1].epoch, e)
+                     && descs[k-1].covers(fill.entry.vpn, fill.entry.size, fill.entry.did, fill.entry.pasid));
+        possible |= merged;
+        record_all &= held;
+      end
+      certain |= record_all;
     endfunction
 
     // Written only if the drop rule cannot hold in any cycle up to the latest grant, dropped only if

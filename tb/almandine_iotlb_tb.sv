@@ -47,7 +47,11 @@ module almandine_iotlb_tb;
   logic ring_out_ready;
   logic [31:0] ring_out_data;
 
+`ifdef BENCH_SLOTS
+  almandine_iotlb #(.SWEEP_SLOTS(`BENCH_SLOTS)) dut (
+`else
   almandine_iotlb dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
@@ -204,6 +208,7 @@ module almandine_iotlb_tb;
   bit cmd_busy;
   bit cmd_fire;
   longint cmd_accepts;
+  logic [15:0] feed_did;       // keeps the queue busy with this domain's ranges, 0 for none
   int cpl_ready_percent;
   bit cpl_seen_valid;
   logic [31:0] cpl_last_data;
@@ -232,6 +237,8 @@ module almandine_iotlb_tb;
   logic [31:0] ring_out_last_data;
   bit ring_ready_always;
   logic [31:0] ring_in_header;
+  logic [31:0] ring_answer_header;   // last frame out, for reads that take its value
+  logic [31:0] ring_answer_payload;
 
   // counter reads judged to the core cycle
   int exact_phase;             // 0 off, 1 base read in a quiet core, 2 reads under traffic
@@ -452,6 +459,14 @@ module almandine_iotlb_tb;
     lk_queue[port][lk_queue[port].size() - 1].data = (status == ST_MISS) ? '0 : data;
     lk_queue[port][lk_queue[port].size() - 1].check_epoch = 1;
     lk_queue[port][lk_queue[port].size() - 1].epoch = epoch;
+  endfunction
+
+  function automatic void lookup_status(int port, address_t address, logic [2:0] status, logic [44:0] data,
+                                        longint not_before = 0);
+    lookup_address(port, address, not_before);
+    lk_queue[port][lk_queue[port].size() - 1].check_status = 1;
+    lk_queue[port][lk_queue[port].size() - 1].status = status;
+    lk_queue[port][lk_queue[port].size() - 1].data = (status == ST_MISS) ? '0 : data;
   endfunction
 
   function automatic void lookup_timed(int port, address_t address, int latency, longint not_before = 0);
@@ -804,6 +819,13 @@ module almandine_iotlb_tb;
     cpl_ready = $urandom_range(99) < cpl_ready_percent;
   endfunction
 
+  // QUEUE FEEDER
+  // The queue is refilled as soon as the design takes a descriptor, so it stays full and every activation
+  // after the first few reuses a retained slot.
+  always @(posedge clk)
+    if (feed_did != 16'h0 && cmd_queue.size() == 0)
+      command(descriptor({1'b1, 44'(random64())}, $urandom_range(11), feed_did, 20'h5, 0, $urandom_range(2) == 0));
+
   // RING SAMPLER AND DRIVER
   always @(ring_sample) begin
     bit low;
@@ -859,6 +881,8 @@ module almandine_iotlb_tb;
           ring_out_index = 1;
         end else begin
           ring.frame_out(ring_out_header, ring_out_data, ring_out_first_cycle, ring_out_first_time, cycle, ring_ready_always);
+          ring_answer_header = ring_out_header;
+          ring_answer_payload = ring_out_data;
           if (exact_phase != 0 && ring_out_header[31:23] == {8'd0, 1'b1} && ring_out_header[7:0] == REG_COUNTER0)
             exact_read_answer(ring_out_header, ring_out_data);
           ring_out_index = 0;
@@ -1033,6 +1057,14 @@ module almandine_iotlb_tb;
         return;
       end
     end
+  endtask
+
+  task automatic read_counter(int counter, output logic [31:0] value);
+    ring_read(REG_COUNTER0 + 8'(counter));
+    wait_ring_idle();
+    value = ring_answer_payload;
+    if (ring_answer_header != {8'd0, OP_RESP_OK, ring_answer_header[21:8], REG_COUNTER0 + 8'(counter)})
+      fail($sformatf("COUNTER%0d read answered %h %h, not RESP_OK", counter, ring_answer_header, ring_answer_payload));
   endtask
 
   // lookups that observe the epoch, so that activation times are known to the model
@@ -1313,7 +1345,7 @@ module almandine_iotlb_tb;
   task automatic test_matchers();
     int small_sizes [$];
     int large_sizes [$];
-    int whole_sizes [SLOTS] = '{45, 46, 47, 49, 53, 57, 61, 63};
+    int whole_sizes [8] = '{45, 46, 47, 49, 53, 57, 61, 63};
     int schedule [SLOTS][8];
     int seen [SLOTS][BANKS][WAYS];
     int inside_total, outside_total, during_total, fillers;
@@ -1891,25 +1923,42 @@ module almandine_iotlb_tb;
       walker_on = 1;
     end
 
-    // old epoch after more activations than slots: dropped though it matches nothing
+    // walk older than lost descriptors: dropped where a lost one matches it, written for another domain
     walker_on = 0;
     begin
-      address_t address;
-      fill_item_t item;
-      int prior;
-      for (int i = 0; i < SLOTS + 2; i++) command(descriptor(45'($urandom()), 0, 16'hDEAD, 20'h1, 0, i == SLOTS + 1));
+      address_t matching, other;
+      fill_item_t late [2];
+      int dropped_prior, written_prior;
+      wait_quiet();
+      probe();
+      matching = fresh_address();
+      matching.did = 16'hDEAD;
+      matching.pasid = 20'h1;
+      other = matching;
+      other.did = 16'hBEEF;
+      model.table_view.force_size(matching.did, matching.pasid, matching.iova[56:12], 2'd0);
+      model.table_view.force_size(other.did, other.pasid, other.iova[56:12], 2'd0);
+      fill_now(TARGET_TLB, matching);
+      fill_now(TARGET_TLB, other);
+      late[1] = wf_queue.pop_back();
+      late[0] = wf_queue.pop_back();
+      // the first descriptor covers the matching page, and it and the next are lost to later activations
+      command(descriptor(matching.iova[56:12], 0, 16'hDEAD, 20'h1, 0, 0));
+      for (int i = 1; i < SLOTS + 2; i++) command(descriptor(45'($urandom()), 0, 16'hDEAD, 20'h1, 0, i == SLOTS + 1));
       wait_completions();
       probe();
-      address = fresh_address();
-      fill_now(TARGET_TLB, address);
-      item = wf_queue.pop_back();
-      item.epoch = item.epoch - 32'(SLOTS + 1);
-      item.snapshot = cycle;
-      push_fill(item);
-      prior = model.fills_dropped;
+      foreach (late[i]) begin
+        late[i].not_before = 0;
+        push_fill(late[i]);
+      end
+      dropped_prior = model.fills_dropped;
+      written_prior = model.fills_written;
       wait_fills_done();
-      if (model.fills_dropped != prior + 1) fail("the model did not predict the old-epoch fill as dropped");
-      lookup_address(0, address);
+      if (model.fills_dropped != dropped_prior + 1 || model.fills_written != written_prior + 1)
+        fail($sformatf("the model predicted %0d of the two old-epoch fills dropped and %0d written, expected one of each",
+                       model.fills_dropped - dropped_prior, model.fills_written - written_prior));
+      lookup_status(0, matching, ST_MISS, '0);
+      lookup_status(1, other, ST_HIT, late[1].data);
       wait_lookups_done();
     end
 
@@ -1931,6 +1980,68 @@ module almandine_iotlb_tb;
     traffic_off();
     wait_quiet();
     $display("fills: %0d written, %0d dropped, %0d left open by timing", model.fills_written, model.fills_dropped, model.fills_either);
+  endtask
+
+  // TEST: FILL DOMAINS
+  // Domain B keeps the queue full with ranges of its own pages while domain A misses on pages that no
+  // descriptor matches. A's fills return up to 1,200 cycles after the miss, when descriptors of B activated
+  // since the miss have already been lost, and every one must be written.
+  task automatic test_fill_domains();
+    int walk_times [$] = '{50, 400, 1200, 1200, 1200, 1200, 1200, 1200};
+    int missed [int];
+    logic [31:0] written_before, dropped_before, written_after, dropped_after;
+    walker_on = 0;
+    walk_cache_percent = 0;
+    cpl_ready_percent = 100;
+    read_counter(CNT_FILLS_WRITTEN, written_before);
+    read_counter(CNT_FILLS_DROPPED, dropped_before);
+    feed_did = 16'h0b0b;
+    cycles(2000);
+
+    foreach (walk_times[i]) begin
+      address_t page;
+      logic [44:0] vpn;
+      fill_item_t fill;
+      int hits_before;
+      vpn = 45'(random64());
+      vpn[44] = 1'b0;
+      page.iova = iova_of(vpn, 12'($urandom()));
+      page.did = 16'h0a0a;
+      page.pasid = 20'h5;
+      model.table_view.force_size(page.did, page.pasid, vpn, 2'd0);
+
+      // miss, and the walk answers after its set time
+      walker_min = walk_times[i];
+      walker_max = walk_times[i];
+      walker_on = 1;
+      lookup_status(0, page, ST_MISS, '0);
+      wait_lookups_done();
+      walker_on = 0;
+      if (wf_queue.size() != 1 || wf_queue[0].iova !== page.iova) begin
+        fail($sformatf("no walk of %h followed its lookup", page.iova));
+        continue;
+      end
+      fill = wf_queue[0];
+      wait_fills_done();
+
+      // the page again, from the written fill
+      hits_before = model.hits_seen;
+      lookup_status(0, page, ST_HIT, fill.data);
+      wait_lookups_done();
+      if (!missed.exists(walk_times[i])) missed[walk_times[i]] = 0;
+      if (model.hits_seen == hits_before) missed[walk_times[i]]++;
+    end
+
+    feed_did = 16'h0;
+    read_counter(CNT_FILLS_WRITTEN, written_after);
+    read_counter(CNT_FILLS_DROPPED, dropped_after);
+    foreach (missed[w]) $display("fill_domains: walk of %0d cycles, %0d second lookups missed", w, missed[w]);
+    $display("fill_domains: counters show %0d fills written, %0d dropped", written_after - written_before,
+             dropped_after - dropped_before);
+    if (written_after - written_before != 32'(walk_times.size()) || dropped_after != dropped_before)
+      fail($sformatf("%0d of %0d fills of domain 0a0a written and %0d dropped while only domain 0b0b invalidated",
+                     written_after - written_before, walk_times.size(), dropped_after - dropped_before));
+    wait_completions();
   endtask
 
   // TEST: QUEUE
@@ -2456,6 +2567,7 @@ module almandine_iotlb_tb;
     cmd_busy = 0;
     cmd_fire = 0;
     cmd_accepts = 0;
+    feed_did = 0;
     cpl_ready = 0;
     cpl_ready_percent = 100;
     cpl_seen_valid = 0;
@@ -2473,6 +2585,8 @@ module almandine_iotlb_tb;
     ring_ready_always = 1;
     ring_hold_payload = 0;
     ring_in_header = 0;
+    ring_answer_header = 0;
+    ring_answer_payload = 0;
     exact_phase = 0;
     exact_judged = 0;
     ring_out_index = 0;
@@ -2536,6 +2650,7 @@ module almandine_iotlb_tb;
       "matchers": test_matchers();
       "conflicts": test_conflicts();
       "fills": test_fills();
+      "fill_domains": test_fill_domains();
       "queue": test_queue();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();

@@ -1,6 +1,6 @@
 --- a/model/iotlb_model.sv
 +++ b/model/iotlb_model.sv
-@@ -28,6 +28,11 @@
+@@ -33,6 +33,11 @@
    localparam longint PASS_MIN = 256;
    localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
  
@@ -12,7 +12,7 @@
    localparam int FATE_WRITTEN = 0;
    localparam int FATE_DROPPED = 1;
    localparam int FATE_EITHER = 2;
-@@ -229,6 +234,17 @@
+@@ -333,6 +338,17 @@
      logic [31:0] epoch;
      bit conflict_free;
      bit classified;
@@ -30,7 +30,7 @@
  
      function string describe();
        return $sformatf("lk%0d tag=%h iova=%h did=%h pasid=%h (bank %0d set %0d wcset %0d) accepted at edge %0d", port, tag, iova,
-@@ -253,6 +269,11 @@
+@@ -357,6 +373,11 @@
      longint t_lo, t_hi;
    endclass
  
@@ -42,7 +42,7 @@
    // PAGE TABLE
    // The walker's view: each accepted descriptor remaps its range at the edge that accepted it, so
    // a translation read before that edge is one generation older than one read after it.
-@@ -365,6 +386,21 @@
+@@ -470,6 +491,21 @@
      counter_clear clears[$];
      enable_change enables[$];
  
@@ -64,7 +64,7 @@
      function new();
        errors = 0;
        now = 0;
-@@ -375,6 +411,10 @@
+@@ -480,6 +516,10 @@
        latency_limit = 400;
        trust_epoch = 1;
        fill_count = 0;
@@ -75,7 +75,7 @@
        begin
          enable_change start;
          start = new();
-@@ -424,6 +464,7 @@
+@@ -535,6 +575,7 @@
        foreach (fills_open[i]) resolve_fill(fills_open[i]);
        fills_open.delete();
        while (to_check.size() > 0) check_lookup(to_check.pop_front());
@@ -83,7 +83,7 @@
        clear_state(at);
        trust_epoch = 1;
        reset_edge = at;
-@@ -525,8 +566,9 @@
+@@ -636,8 +677,9 @@
          error($sformatf("%s: rsp_epoch %0d means %s was active by edge %0d, while %s cannot have finished its pass before edge %0d: more than %0d slots active",
                          lookup.describe(), lookup.epoch, descs[c - 1].describe(), t1, descs[c - 1 - SLOTS].describe(),
                          descs[c - 1 - SLOTS].ret_lo, SLOTS));
@@ -95,7 +95,7 @@
        propagate();
      endfunction
  
-@@ -576,6 +618,18 @@
+@@ -687,6 +729,18 @@
        propagate();
      endfunction
  
@@ -114,7 +114,7 @@
      // edge up to which every remap is known to be swept, for a lookup accepted at edge a
      function longint swept_through(longint a);
        longint k;
-@@ -871,6 +925,8 @@
+@@ -1002,6 +1056,8 @@
        end
        lookup = outstanding[port].pop_front();
        lookup.responded = at;
@@ -123,7 +123,7 @@
        lookup.status = status;
        lookup.data = data;
        lookup.epoch = epoch;
-@@ -948,19 +1004,18 @@
+@@ -1079,19 +1135,18 @@
      // be done by then plus every later write that may have been. The answer must be one that some
      // choice of contents gives, with the lowest usable TLB way winning.
      function void check_lookup(lookup_record lookup);
@@ -148,7 +148,7 @@
          return;
        end
        r_lo = lookup.accepted + 1;
-@@ -976,73 +1031,197 @@
+@@ -1107,73 +1162,197 @@
          if (history.exists(index)) writes = history[index];
          base = -1;
          foreach (writes[j]) if (writes[j].certain && writes[j].t_hi < r_lo) base = j;
@@ -374,7 +374,7 @@
      // requests seen at one bank before a slow lookup, for the failure report
      function void describe_activity(int bank, longint a);
        string line;
-@@ -1094,12 +1273,14 @@
+@@ -1225,12 +1404,14 @@
        classify_due(at);
        while (fills_open.size() > 0 && fills_open[0].accepted + FILL_SETTLE <= at) resolve_fill(fills_open.pop_front());
        while (to_check.size() > 0 && to_check[0].responded + CHECK_DELAY <= at) check_lookup(to_check.pop_front());
@@ -389,7 +389,7 @@
      endfunction
  
      function int lookups_outstanding();
-@@ -1247,6 +1428,7 @@
+@@ -1378,6 +1559,7 @@
      int errors;
      logic [31:0] scratch;
      bit count_enable;
@@ -397,7 +397,7 @@
      ring_frame sent[$];         // frames whose answer or forward copy is still due, in order
      ring_frame building;
      int frames_sent, frames_checked;
-@@ -1255,6 +1437,8 @@
+@@ -1386,6 +1568,8 @@
      real core_period_ns, ring_period_ns;
      realtime err_latency_max;
      longint last_counter_low;   // lower bound of the last counter read answered
@@ -406,7 +406,7 @@
  
      function new(iotlb_model core_model);
        core = core_model;
-@@ -1263,6 +1447,8 @@
+@@ -1394,6 +1578,8 @@
        frames_checked = 0;
        err_latency_max = 0;
        last_counter_low = 0;
@@ -415,7 +415,7 @@
        reset();
      endfunction
  
-@@ -1275,6 +1461,7 @@
+@@ -1406,6 +1592,7 @@
      function void reset();
        scratch = 0;
        count_enable = 1;
@@ -423,7 +423,7 @@
        sent.delete();
        building = null;
      endfunction
-@@ -1344,7 +1531,7 @@
+@@ -1475,7 +1662,7 @@
        if (frame.op() == OP_READ) begin
          if (address == REG_ID) frame.ok_payload = ID_VALUE;
          else if (address == REG_SCRATCH) frame.ok_payload = scratch;
@@ -432,7 +432,7 @@
          else if (address == REG_STATUS) begin
            frame.is_status = 1;
            frame.payload_exact = 0;
-@@ -1366,6 +1553,8 @@
+@@ -1497,6 +1684,8 @@
              core.enable_changed(word[0], cycle, NEVER);
            end
            count_enable = word[0];
@@ -441,7 +441,7 @@
          end else if (address == REG_COUNTER_CLEAR) begin
            frame.is_clear = 1;
            frame.clear = core.counter_clear_begin(frame.header_cycle);
-@@ -1383,6 +1572,8 @@
+@@ -1514,6 +1703,8 @@
        settle = cycle + 4 + longint'(2.0 * ring_period_ns / core_period_ns);
        core.enable_settle_open(settle);
        if (!count_enable) core.enable_changed(1, cycle, settle);
@@ -450,7 +450,7 @@
        reset();
      endfunction
  
-@@ -1464,6 +1655,7 @@
+@@ -1595,6 +1786,7 @@
          if (longint'(payload) < low || longint'(payload) > high)
            error($sformatf("COUNTER%0d read %0d, expected %0d..%0d (edges %0d..%0d)", frame.counter, payload, low, high,
                            frame.header_cycle, first_cycle));

@@ -48,7 +48,7 @@
      .rsp_valid       (lk1_rsp_valid),
      .rsp_status      (lk1_rsp_status),
      .rsp_tag         (lk1_rsp_tag),
-@@ -255,6 +282,7 @@
+@@ -262,6 +289,7 @@
      .slot_activate_epoch (slot_activate_epoch),
      .slot_retire         (slot_retire),
      .slot_active         (slot_active),
@@ -56,7 +56,7 @@
      .slot_allocated      (slot_allocated),
      .slot_desc           (slot_desc),
      .slot_epoch          (slot_epoch),
-@@ -737,6 +765,7 @@
+@@ -751,6 +779,7 @@
      .ring_out_ready    (ring_out_ready),
      .ring_out_data     (ring_out_data),
      .ring_count_enable (ring_count_enable),
@@ -163,7 +163,7 @@
    // COUNTER CROSSING
 --- a/rtl/sweep_ctrl.sv
 +++ b/rtl/sweep_ctrl.sv
-@@ -36,6 +36,7 @@
+@@ -37,6 +37,7 @@
  
    // CENTRAL SLOT TABLE
    output logic [SLOTS-1:0]                  slot_active,
@@ -171,7 +171,7 @@
    output logic [SLOTS-1:0]                  slot_allocated,
    output iotlb_pkg::slot_desc_t [SLOTS-1:0] slot_desc,
    output logic [SLOTS-1:0][31:0]            slot_epoch,
-@@ -272,6 +273,7 @@
+@@ -374,6 +375,7 @@
    assign slot_activate_desc = queue_desc;
    assign slot_activate_epoch = epoch_next;
    assign slot_active = active;

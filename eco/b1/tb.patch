@@ -1,6 +1,6 @@
 --- a/tb/almandine_iotlb_tb.sv
 +++ b/tb/almandine_iotlb_tb.sv
-@@ -179,7 +179,7 @@
+@@ -183,7 +183,7 @@
    bit lk_busy [2];
    bit lk_fire [2];
    logic [7:0] lk_tag_next [2];
@@ -9,7 +9,7 @@
    logic [1:0] lk_ports;        // ports that take part in the random traffic
    int lk_valid_percent;
    int lk_hot_bank;
-@@ -207,6 +207,9 @@
+@@ -212,6 +212,9 @@
    int cpl_ready_percent;
    bit cpl_seen_valid;
    logic [31:0] cpl_last_data;
@@ -19,7 +19,7 @@
  
    address_t working [$];
    address_t stripe_set [BANKS][$];
-@@ -248,6 +251,12 @@
+@@ -255,6 +258,12 @@
    bit outputs_unjudged;
    int run_errors;
  
@@ -32,7 +32,7 @@
    // matcher test plan, one descriptor at a time
    bit used_sets [int];         // TLB sets by bank * SETS + set
    bit used_vpns [longint];     // VPNs of the lookups
-@@ -568,6 +577,7 @@
+@@ -583,6 +592,7 @@
      bit low;
      bit ready_any;
      cycle++;
@@ -40,7 +40,7 @@
      low = !rst_n;
      if (low && !seen_core_reset) begin
        seen_core_reset = 1;
-@@ -699,11 +709,18 @@
+@@ -714,11 +724,18 @@
        fail($sformatf("cpl_valid dropped or cpl_data changed (%h to %h) before cpl_ready took it", cpl_last_data, cpl_data));
      if (cpl_valid && model.waits_pending() == 0)
        fail($sformatf("cpl_valid with token %h while no wait descriptor is outstanding (ghost completion)", cpl_data));
@@ -59,7 +59,7 @@
      cpl_seen_valid = cpl_valid && !cpl_ready;
      cpl_last_data = cpl_data;
    endfunction
-@@ -738,6 +755,10 @@
+@@ -753,6 +770,10 @@
            address = stripe_set[bank][$urandom_range(stripe_set[bank].size() - 1)];
          else address = address_in_bank(bank);
        end
@@ -70,7 +70,7 @@
        default: begin
          if ($urandom_range(99) < 70 && working.size() > 0) address = working[$urandom_range(working.size() - 1)];
          else address = address_in_bank(lk_hot_bank);
-@@ -2400,6 +2421,300 @@
+@@ -2511,6 +2532,300 @@
      wait_ring_idle();
    endtask
  
@@ -371,7 +371,7 @@
    // RUN
    initial begin
      longint watchdog_cycles;
-@@ -2460,6 +2775,11 @@
+@@ -2572,6 +2887,11 @@
      cpl_ready_percent = 100;
      cpl_seen_valid = 0;
      cpl_last_data = 0;
@@ -383,7 +383,7 @@
      fresh_percent = 30;
      ring_in_valid = 0;
      ring_in_data = 0;
-@@ -2503,6 +2823,7 @@
+@@ -2617,6 +2937,7 @@
  
      model = new();
      ring = new(model);
@@ -391,7 +391,7 @@
      ring.core_period_ns = period_ns;
      ring.ring_period_ns = ring_period_ns;
      for (int i = 0; i < 4; i++) traffic_dids.push_back(16'($urandom()));
-@@ -2531,15 +2852,27 @@
+@@ -2645,16 +2966,28 @@
  
      case (test_name)
        "workload": test_workload();
@@ -404,6 +404,7 @@
        "matchers": test_matchers();
        "conflicts": test_conflicts();
        "fills": test_fills();
+       "fill_domains": test_fill_domains();
        "queue": test_queue();
 -      "core_reset": test_core_reset();
 -      "ring_reset": test_ring_reset();
