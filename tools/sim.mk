@@ -34,6 +34,19 @@ sim-random: $(SIM_DIR)/files.f
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass random $$seed $$run"; else echo "FAIL random $$seed $$run ($$log)"; fail=1; fi; \
 	done; done; exit $$fail
 
+# Poppy with two sweep slots in the design and the bench, for the fill tests
+SLOTS2_DIR := build/sim_slots2
+SLOTS2_RUNS := +test=fill_domains,+seed=1 +test=fills,+seed=1 +test=fills,+seed=2
+
+sim-slots2: $(SIM_DIR)/files.f
+	@mkdir -p $(SLOTS2_DIR)
+	@fail=0; for run in $(SLOTS2_RUNS); do \
+	  log=$(SLOTS2_DIR)/poppy.$$run.log; \
+	  poppy sim --timescale 1ns/1ps +define+BENCH_SLOTS=2 -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed 1 $${run//,/ } +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; last=$$(tail -n 1 $$log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass slots2 $$run"; else echo "FAIL slots2 $$run (exit $$status, $$log)"; fail=1; fi; \
+	done; exit $$fail
+
 $(SIM_DIR)/verilator/bench: $(SIM_DIR)/files.f
 	@mkdir -p $(@D)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --assert --timescale 1ns/1ps \
@@ -53,4 +66,4 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-.PHONY: sim sim-random sim-verilator tools-present
+.PHONY: sim sim-random sim-slots2 sim-verilator tools-present
