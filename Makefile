@@ -125,11 +125,11 @@ signoff-runs:
 	  signoff run $(C0_SIGNOFF_CONFIG) -D c0=$(C0_LAYOUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  exit $$status
 
-# The own checks, proofs and views of the four revisions, and the four-state reset bench
-# on the patched RTL of B1 and C0, one after another.
+# The own checks, proofs and views of the four revisions, the bench with two sweep slots,
+# and the four-state reset bench on the patched RTL of B1 and C0, one after another.
 signoff-extras:
 	@status=0; \
-	  $(SIGNOFF_SUBMAKE) -j 1 own-checks || status=1; \
+	  $(SIGNOFF_SUBMAKE) -j 1 own-checks sim-slots2 || status=1; \
 	  $(SIGNOFF_SUBMAKE) -j 1 b0-checks equiv-b0 || status=1; \
 	  $(SIGNOFF_SUBMAKE) -j 1 b1-checks || status=1; \
 	  $(SIGNOFF_SUBMAKE) -j 1 b1-sim-reset || status=1; \
@@ -157,7 +157,7 @@ drc-draws:
 # CONTINUOUS INTEGRATION
 # C0 runs its flow through detailed routing and its ECO stage, and is judged on the
 # ECO's database; make signoff adds the GDS and the whole sign-off.
-ci: signoff-bench signoff-mutants sim-reset sim-reset-bad synth
+ci: signoff-bench signoff-mutants sim-slots2 sim-reset sim-reset-bad synth
 	$(MAKE) pnr-route pnr-final
 	$(MAKE) signoff-early equiv
 	$(MAKE) -k $(OWN_CHECKS)
