@@ -70,8 +70,7 @@
       "+test=ring +seed=1",
       "+test=scan +seed=1",
       "+test=fills +seed=2",
-      "+test=matchers +seed=1",
-      "+test=fill_domains +seed=1"
+      "+test=matchers +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2649,7 +2649,10 @@ module almandine_iotlb_tb;
       "ranges": test_ranges();
       "matchers": test_matchers();
       "conflicts": test_conflicts();
-      "fills": test_fills();
+      "fills": begin
+        test_fills();
+        test_fill_domains();
+      end
       "fill_domains": test_fill_domains();
       "queue": test_queue();
       "core_reset": test_core_reset();

@@ -391,7 +391,7 @@
      ring.core_period_ns = period_ns;
      ring.ring_period_ns = ring_period_ns;
      for (int i = 0; i < 4; i++) traffic_dids.push_back(16'($urandom()));
-@@ -2645,16 +2966,28 @@
+@@ -2645,7 +2966,10 @@
  
      case (test_name)
        "workload": test_workload();
@@ -403,7 +403,8 @@
        "ranges": test_ranges();
        "matchers": test_matchers();
        "conflicts": test_conflicts();
-       "fills": test_fills();
+@@ -2655,9 +2979,18 @@
+       end
        "fill_domains": test_fill_domains();
        "queue": test_queue();
 -      "core_reset": test_core_reset();
