@@ -9,6 +9,9 @@ export SYNTH_NETLIST_FILES ?= build/synth/almandine_iotlb.v
 export SDC_FILE ?= constraints/func.sdc
 export SCAN_SDC_FILE ?= constraints/scan_shift.sdc
 export PIN_ORDER ?= flow/pin_order.txt
+# The outline is frozen at the RTL freeze's (core 207.144 um wide), because the locked die
+# area and every later revision's frozen outline follow it.
+export FLOORPLAN_CORE_WIDTH ?= 207.144
 export SET_RC_TCL ?= flow/rc.tcl
 
 # POWER GRID
