@@ -24,6 +24,68 @@ def plain(name):
     return name.replace("\\", "").strip()
 
 
+# CELL FUNCTIONS
+# Pin groups of the combinational cells that anchors are traced through: AO and OA cells
+# OR or AND their groups (AO332 is A1-A3, B1-B3, C1-C2), plain gates hold one group.
+def gate_groups(master):
+    match = re.match(r"([A-Z]+)(\d*)(?:xp|x)\d", master)
+    if not match:
+        return None
+    family, digits = match.groups()
+    if family in ("INV", "BUF", "HB") and digits in ("", "1"):
+        return family, [["A"]]
+    if family in ("AND", "OR", "NAND", "NOR", "XOR", "XNOR", "MAJ", "MAJI") and digits:
+        return family, [[chr(ord("A") + index) for index in range(int(digits[0]))]]
+    if family in ("MAJ", "MAJI"):
+        return family, [["A", "B", "C"]]
+    if family in ("AO", "OA", "AOI", "OAI") and digits:
+        groups = []
+        for index, size in enumerate(digits):
+            letter = chr(ord("A") + index)
+            groups.append([letter] if size == "1" else [f"{letter}{pin}" for pin in range(1, int(size) + 1)])
+        return family, groups
+    return None
+
+
+def gate_value(master, inputs, mask):
+    family, groups = gate_groups(master)
+    terms = [[inputs[pin] for pin in group] for group in groups]
+
+    def all_of(values):
+        result = mask
+        for value in values:
+            result &= value
+        return result
+
+    def any_of(values):
+        result = 0
+        for value in values:
+            result |= value
+        return result
+
+    if family in ("INV", "BUF", "HB"):
+        value = terms[0][0]
+        return value ^ mask if family == "INV" else value
+    if family in ("AND", "NAND"):
+        value = all_of(terms[0])
+    elif family in ("OR", "NOR"):
+        value = any_of(terms[0])
+    elif family in ("XOR", "XNOR"):
+        value = 0
+        for term in terms[0]:
+            value ^= term
+    elif family in ("MAJ", "MAJI"):
+        a, b, c = terms[0]
+        value = (a & b) | (a & c) | (b & c)
+    elif family in ("AO", "AOI"):
+        value = any_of([all_of(term) for term in terms])
+    else:
+        value = all_of([any_of(term) for term in terms])
+    if family in ("NAND", "NOR", "XNOR", "MAJI", "AOI", "OAI"):
+        value ^= mask
+    return value
+
+
 # NETLIST
 class Netlist:
     def __init__(self, verilog, lef_files):
@@ -110,6 +172,54 @@ class Netlist:
                     next_front.append(out)
             front = next_front
         return found
+
+    def is_source(self, master):
+        return re.match(r"S?DFF|SDF|DFF|ICG|TIE|fakeram", master) is not None
+
+    # The combinational nets upstream of a net, nearest first, to the registers and
+    # ports that end the cone.
+    def cone(self, net, limit=20000):
+        order = [net]
+        seen = {net}
+        for current in order:
+            driver = self.driver(current)
+            if driver is None or self.is_source(self.master(driver[0])):
+                continue
+            for pin, upstream in self.insts[driver[0]][1].items():
+                if not self.is_output(self.master(driver[0]), pin) and upstream not in seen:
+                    seen.add(upstream)
+                    order.append(upstream)
+            if len(order) > limit:
+                raise SystemExit(f"b1_plan: the cone of {net} holds more than {limit} nets")
+        return order
+
+    # Truth table of a net as a bit vector over the patterns given for the nets of a cut.
+    # Returns None where the cone leaves the cut or meets a cell of unknown function.
+    def evaluate(self, net, values, mask):
+        known = dict(values)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in known:
+                stack.pop()
+                continue
+            driver = self.driver(current)
+            if driver is None:
+                return None
+            name, out = driver
+            master, pins = self.insts[name]
+            if gate_groups(master) is None:
+                return None
+            inputs = {pin: upstream for pin, upstream in pins.items() if not self.is_output(master, pin)}
+            missing = [upstream for upstream in inputs.values() if upstream not in known]
+            if missing:
+                if len(stack) > 4096:
+                    return None
+                stack.extend(missing)
+                continue
+            known[current] = gate_value(master, {pin: known[upstream] for pin, upstream in inputs.items()}, mask)
+            stack.pop()
+        return known[net]
 
     # The logical source of a net, upstream through buffers only.
     def source(self, net):
@@ -306,10 +416,10 @@ def main():
             raise SystemExit(f"b1_plan: {len(matches)} registers match {name_part}")
         return matches[0]
 
-    def nearest_copy(net, polarity, point):
+    def nearest_copy(net, polarity, point, buffered=False):
         best = None
         for copy, sign in netlist.copies(net).items():
-            if sign != polarity:
+            if sign != polarity or (buffered and copy == net):
                 continue
             driver = netlist.driver(copy)
             where = places.get(driver[0]) if driver else None
@@ -318,63 +428,167 @@ def main():
             gap = distance(where, point)
             if best is None or gap < best[0]:
                 best = (gap, copy)
+        if best is None and buffered and polarity == 1:
+            return net
         if best is None:
             raise SystemExit(f"b1_plan: no copy of {net} with polarity {polarity}")
         return best[1]
 
-    def expect(cell, prefix, what):
-        if not netlist.master(cell).startswith(prefix):
-            raise SystemExit(f"b1_plan: {what} is driven by {netlist.master(cell)}, not {prefix}")
+    # Bit patterns of a truth table over count variables, one row per value.
+    def patterns(count):
+        rows = 1 << count
+        bits = [sum(1 << row for row in range(rows) if row >> index & 1) for index in range(count)]
+        return bits, (1 << rows) - 1
+
+    def cut_values(variables, mask):
+        values = {}
+        for net, pattern in variables:
+            for copy, sign in netlist.copies(net).items():
+                values[copy] = pattern if sign == 1 else pattern ^ mask
+        return values
 
     # RING-SIDE ANCHORS
-    # count_enable's next state is rst | (write ? data[0] : q), built as one OA33 whose
-    # A side holds the reset, the CONTROL write and q, and whose B side holds the reset,
-    # the inverted write and the data bit.
+    # Anchors are found by function, not by the gates synthesis chose. A candidate net is
+    # cut out of the cone it feeds and the cone is evaluated over every value of the cut.
     count_enable = flop("u_ring.u_config_regs.count_enable$")
-    oa33 = netlist.driver(netlist.source(netlist.pin_net(count_enable, "D")))[0]
-    expect(oa33, "OA33", "count_enable's D")
     ring_reset_flop = flop("u_ring_reset.rst$")
-    ring_reset_class = netlist.copies(netlist.pin_net(ring_reset_flop, "QN"))
-    ring_reset = netlist.pin_net(oa33, "A1")
-    if ring_reset_class.get(ring_reset) != -1 or netlist.pin_net(oa33, "B1") != ring_reset:
-        raise SystemExit("b1_plan: count_enable's OA33 does not hold the ring reset on A1 and B1")
-    control_write = netlist.pin_net(oa33, "A2")
-    control_write_n = netlist.pin_net(oa33, "B2")
-    if netlist.copies(control_write).get(control_write_n) != -1:
-        raise SystemExit("b1_plan: count_enable's OA33 does not hold the CONTROL write and its inverse on A2 and B2")
-    write_and = netlist.driver(netlist.source(control_write))[0]
-    expect(write_and, "AND3", "the CONTROL write")
-    is_control = netlist.pin_net(write_and, "A")
+    ring_reset_n = netlist.pin_net(ring_reset_flop, "QN")
+    enable_d = netlist.pin_net(count_enable, "D")
+    enable_n = netlist.pin_net(count_enable, "QN")
+    (reset, write, hold, data), mask = patterns(4)
+    enable_values = cut_values([(ring_reset_n, reset ^ mask), (enable_n, hold ^ mask),
+                                ("ring_in_data[0]", data)], mask)
+    enable_next = reset | (write & data) | (write ^ mask) & hold
+    own_loop = set(netlist.copies(enable_n)) | set(netlist.copies("ring_in_data[0]"))
 
-    data_port = netlist.loads.get("ring_in_data[1]", [])
-    if len(data_port) != 1 or not netlist.master(data_port[0][0]).startswith(BUFFER_TYPES):
-        raise SystemExit("b1_plan: ring_in_data[1] does not meet one buffer")
-    ring_data = netlist.pin_net(data_port[0][0], "Y")
+    # CONTROL WRITE
+    # The net that selects between count_enable's hold and ring_in_data[0]. It must not
+    # depend on either of them, so that it is the write and nothing narrower.
+    control_write = None
+    for net in netlist.cone(enable_d):
+        if net in enable_values or netlist.driver(net) is None:
+            continue
+        trial = dict(enable_values)
+        trial[net] = write
+        if netlist.evaluate(enable_d, trial, mask) != enable_next:
+            continue
+        if own_loop & set(netlist.cone(net)):
+            continue
+        control_write = netlist.source(net)
+        break
+    if control_write is None:
+        raise SystemExit("b1_plan: no net of count_enable's cone selects between its hold and ring_in_data[0] "
+                         "under the ring reset")
+    write_copies = netlist.copies(control_write)
 
-    # response_payload[1] loads hold | snapshot | write echo | SCRATCH read. The SCRATCH
-    # read term is an AND4 of the load enable, the SCRATCH decode, the pass state and the
-    # inverted write; the CONTROL read uses the same three with the CONTROL decode.
+    # ADDRESS DECODES
+    address = [flop(f"u_ring.request_address[{bit}]$") for bit in range(8)]
+    address_bits, address_mask = patterns(8)
+    address_values = cut_values([(netlist.pin_net(name, "QN"), pattern ^ address_mask)
+                                 for name, pattern in zip(address, address_bits)], address_mask)
+
+    def address_only(net):
+        return netlist.evaluate(net, address_values, address_mask) is not None
+
+    # A term that depends on the address besides other nets is shared by the CONTROL and
+    # SCRATCH reads only if it takes the same value at both addresses.
+    def same_at_both(net):
+        leaves = []
+        for upstream in netlist.cone(net):
+            driver = netlist.driver(upstream)
+            if upstream in address_values:
+                continue
+            if driver is not None and not netlist.is_source(netlist.master(driver[0])):
+                if gate_groups(netlist.master(driver[0])) is None:
+                    return False
+                continue
+            leaves.append(upstream)
+        if len(leaves) > 16:
+            return False
+        leaf_bits, leaf_mask = patterns(len(leaves))
+        results = []
+        for value in (1, 2):
+            values = cut_values([(netlist.pin_net(name, "QN"), 0 if value >> bit & 1 else leaf_mask)
+                                 for bit, name in enumerate(address)], leaf_mask)
+            values.update(zip(leaves, leaf_bits))
+            results.append(netlist.evaluate(net, values, leaf_mask))
+        return results[0] is not None and results[0] == results[1]
+
+    # An AND of nets that each decode the request address alone or are shared by both reads.
+    def and_terms(net, what):
+        if address_only(net) or not address_values.keys() & set(netlist.cone(net)) or same_at_both(net):
+            return [net]
+        driver = netlist.driver(netlist.source(net))
+        family = gate_groups(netlist.master(driver[0])) if driver else None
+        if family is None or family[0] != "AND":
+            raise SystemExit(f"b1_plan: {what} mixes the request address with other terms in {net}")
+        terms = []
+        for pin in family[1][0]:
+            terms += and_terms(netlist.pin_net(driver[0], pin), what)
+        return terms
+
+    def decode_of(terms, value, what):
+        decode = [net for net in terms if address_only(net)]
+        product = address_mask
+        for net in decode:
+            product &= netlist.evaluate(net, address_values, address_mask)
+        if not decode or product != 1 << value:
+            raise SystemExit(f"b1_plan: {what} holds no decode of address {value:#04x}")
+        return decode, [net for net in terms if net not in decode]
+
+    # The CONTROL decode comes from the write. Where it is split over several terms, a
+    # single net of the write's cone that decodes the address whole is taken instead.
+    control_decode, _ = decode_of(and_terms(control_write, "the CONTROL write"), 2, "the CONTROL write")
+    if len(control_decode) > 1:
+        for net in netlist.cone(control_write):
+            if netlist.evaluate(net, address_values, address_mask) == 1 << 2:
+                control_decode = [net]
+                break
+
+    # SCRATCH READ
+    # response_payload[1] takes scratch[1] through one AND group. The other members of
+    # that group are the SCRATCH decode and the read select that the CONTROL read shares.
     payload = flop("u_ring.response_payload[1]$")
     payload_d = netlist.pin_net(payload, "D")
-    ao21 = netlist.driver(payload_d)[0]
-    expect(ao21, "AO21", "response_payload[1]'s D")
-    ao332 = netlist.driver(netlist.pin_net(ao21, "B"))[0]
-    expect(ao332, "AO332", "response_payload[1]'s read terms")
-    read_and = netlist.driver(netlist.source(netlist.pin_net(ao332, "C1")))[0]
-    expect(read_and, "AND4", "the SCRATCH read select")
-    read_load = netlist.pin_net(read_and, "A")
-    read_pass = netlist.pin_net(read_and, "C")
-    read_nwrite = netlist.pin_net(read_and, "D")
-    print(f"b1_plan: ring reset {ring_reset}, CONTROL write {control_write} and {control_write_n}, "
-          f"CONTROL decode {is_control}, data {ring_data}, read load {read_load}, pass {read_pass}, "
-          f"read {read_nwrite}")
+    payload_cone = set(netlist.cone(payload_d))
+    scratch = netlist.copies(netlist.pin_net(flop("u_ring.u_config_regs.scratch[1]$"), "QN"))
+    sites = []
+    for copy, sign in scratch.items():
+        if sign != -1:
+            continue
+        for name, pin in netlist.loads.get(copy, []):
+            master, pins = netlist.insts[name]
+            family = gate_groups(master)
+            outputs = [net for output, net in pins.items() if netlist.is_output(master, output)]
+            if family is None or not payload_cone & set(outputs):
+                continue
+            if family[0] not in ("AND", "NAND", "AO", "AOI"):
+                raise SystemExit(f"b1_plan: scratch[1] meets response_payload[1]'s cone in {master} {name}")
+            group = next(group for group in family[1] if pin in group)
+            sites.append([netlist.pin_net(name, other) for other in group if other != pin])
+    if len(sites) != 1 or not sites[0]:
+        raise SystemExit(f"b1_plan: scratch[1] meets response_payload[1]'s cone in {len(sites)} AND groups, not one")
+    read_terms = []
+    for net in sites[0]:
+        read_terms += and_terms(net, "the SCRATCH read")
+    scratch_decode, read_common = decode_of(read_terms, 1, "the SCRATCH read")
+    if not read_common:
+        raise SystemExit("b1_plan: the SCRATCH read holds its decode only, no read select")
+    read_factors = control_decode + read_common
+    if len(read_factors) > 4:
+        raise SystemExit(f"b1_plan: the CONTROL read needs {len(read_factors)} terms, the ring group takes four")
+    print(f"b1_plan: CONTROL write {control_write}, CONTROL decode {' '.join(control_decode)}, "
+          f"SCRATCH decode {' '.join(scratch_decode)}, read select {' '.join(read_common)}")
 
     # RING GROUP
+    # The write mux needs the write in both polarities. A spare inverter makes the second
+    # one where the layout holds no inverted copy.
+    write_n_missing = -1 not in write_copies.values()
     groups = Groups(netlist, places, clock_root)
     edits = Edits(netlist, places, groups)
     ring_point = places[count_enable]
-    ring = groups.nearest(ring_point, {"SDFH": 1, "INV": 2, "NAND2": 2, "NOR2": 2, "AOI22": 1, "OAI22": 1},
-                          domain="ring_clk")
+    ring = groups.nearest(ring_point, {"SDFH": 1, "INV": 3 if write_n_missing else 2, "NAND2": 2, "NOR2": 2,
+                                       "AOI22": 1, "OAI22": 1}, domain="ring_clk")
     ring_tie_high = edits.tie_high(ring)
     control_flop = edits.use(groups.take(ring, "SDFH"), "CONTROL bit 1 (sweep_miss)")
     control_qn = netlist.pin_net(control_flop, "QN")
@@ -387,13 +601,28 @@ def main():
     read_aoi = edits.use(groups.take(ring, "AOI22"), "payload bit 1 with the CONTROL read, inverted")
     read_inverter = edits.use(groups.take(ring, "INV"), "payload bit 1 next state")
 
+    ring_reset = nearest_copy(ring_reset_n, -1, places[reset_gate])
+    ring_data = nearest_copy("ring_in_data[1]", 1, places[hold_gate])
+    control_write_near = nearest_copy(control_write, 1, places[hold_gate])
+    if write_n_missing:
+        write_inverter = edits.use(groups.take(ring, "INV"), "CONTROL write, inverted")
+        control_write_n = edits.net("b1_control_write_n")
+        edits.connect(write_inverter, "A", control_write_near)
+        edits.connect(write_inverter, "Y", control_write_n)
+    else:
+        control_write_n = nearest_copy(control_write, -1, places[hold_gate])
+    while len(read_factors) < 4:
+        read_factors.append(ring_tie_high)
+    print(f"b1_plan: ring reset {ring_reset}, CONTROL write {control_write_near} and {control_write_n}, "
+          f"data {ring_data}, read {' '.join(read_factors)}")
+
     sweep_miss_q = edits.net("b1_sweep_miss_q")
     edits.connect(q_inverter, "A", control_qn)
     edits.connect(q_inverter, "Y", sweep_miss_q)
     hold_n = edits.net("b1_sweep_miss_mux_n")
     edits.connect(hold_gate, "A1", control_write_n)
     edits.connect(hold_gate, "A2", ring_data)
-    edits.connect(hold_gate, "B1", control_write)
+    edits.connect(hold_gate, "B1", control_write_near)
     edits.connect(hold_gate, "B2", sweep_miss_q)
     edits.connect(hold_gate, "Y", hold_n)
     control_d = edits.net("b1_sweep_miss_d")
@@ -402,13 +631,14 @@ def main():
     edits.connect(reset_gate, "Y", control_d)
     edits.connect(control_flop, "D", control_d)
 
+    # The CONTROL decode and sweep_miss meet first, the first shared term joins last.
     read_a = edits.net("b1_read_control_n")
-    edits.connect(read_nand_a, "A", is_control)
+    edits.connect(read_nand_a, "A", read_factors[0])
     edits.connect(read_nand_a, "B", sweep_miss_q)
     edits.connect(read_nand_a, "Y", read_a)
     read_b = edits.net("b1_read_pass_n")
-    edits.connect(read_nand_b, "A", read_pass)
-    edits.connect(read_nand_b, "B", read_nwrite)
+    edits.connect(read_nand_b, "A", read_factors[2])
+    edits.connect(read_nand_b, "B", read_factors[3])
     edits.connect(read_nand_b, "Y", read_b)
     read_select = edits.net("b1_read_sweep_miss")
     edits.connect(read_nor, "A", read_a)
@@ -416,7 +646,7 @@ def main():
     edits.connect(read_nor, "Y", read_select)
     payload_n = edits.net("b1_payload1_n")
     edits.connect(read_aoi, "A1", read_select)
-    edits.connect(read_aoi, "A2", read_load)
+    edits.connect(read_aoi, "A2", read_factors[1])
     edits.connect(read_aoi, "B1", payload_d)
     edits.connect(read_aoi, "B2", ring_tie_high)
     edits.connect(read_aoi, "Y", payload_n)
@@ -588,7 +818,9 @@ def main():
     # ANY SLOT ACTIVE
     # The OR of the eight active bits is built beside them, in NAND2 pairs, NOR2 halves
     # and an OAI22 used as a NAND2, and travels to e3 as one wire. Each group takes the
-    # four active registers nearest it, since any pairing gives the same OR.
+    # four active registers nearest it, since any pairing gives the same OR. A pair taps
+    # each register through a buffered copy of its QN where one exists, because the
+    # registers are small and their own nets lead into the banks' walk and clear paths.
     active = [flop(f"u_sweep.active[{slot}]$") for slot in range(8)]
     slot_point = centre([places[name] for name in active])
     slot_a = groups.nearest(slot_point, {"NAND2": 2, "NOR2": 1, "OAI22": 1, "BUF": 1}, exclude=taken)
@@ -603,8 +835,8 @@ def main():
         for first_slot, second_slot in (slots[0:2], slots[2:4]):
             gate = edits.use(groups.take(key, "NAND2"), f"slots {first_slot} and {second_slot} active")
             net = edits.net(f"b1_active_{first_slot}{second_slot}")
-            edits.connect(gate, "A", netlist.pin_net(active[first_slot], "QN"))
-            edits.connect(gate, "B", netlist.pin_net(active[second_slot], "QN"))
+            edits.connect(gate, "A", nearest_copy(netlist.pin_net(active[first_slot], "QN"), 1, places[gate], True))
+            edits.connect(gate, "B", nearest_copy(netlist.pin_net(active[second_slot], "QN"), 1, places[gate], True))
             edits.connect(gate, "Y", net)
             pairs.append(net)
         label = "".join(map(str, sorted(slots)))
