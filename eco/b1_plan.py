@@ -426,6 +426,8 @@ def main():
             if where is None:
                 continue
             gap = distance(where, point)
+            if buffered and gap > LOCAL_UM:
+                continue
             if best is None or gap < best[0]:
                 best = (gap, copy)
         if best is None and buffered and polarity == 1:
@@ -819,8 +821,9 @@ def main():
     # The OR of the eight active bits is built beside them, in NAND2 pairs, NOR2 halves
     # and an OAI22 used as a NAND2, and travels to e3 as one wire. Each group takes the
     # four active registers nearest it, since any pairing gives the same OR. A pair taps
-    # each register through a buffered copy of its QN where one exists, because the
-    # registers are small and their own nets lead into the banks' walk and clear paths.
+    # a buffered copy of a register's QN where one stands within LOCAL_UM of the gate,
+    # because the registers are small and their own nets lead into the banks' walk and
+    # clear paths, and the register's own net otherwise.
     active = [flop(f"u_sweep.active[{slot}]$") for slot in range(8)]
     slot_point = centre([places[name] for name in active])
     slot_a = groups.nearest(slot_point, {"NAND2": 2, "NOR2": 1, "OAI22": 1, "BUF": 1}, exclude=taken)
