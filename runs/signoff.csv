@@ -1,23 +1,23 @@
 name,figure,value
-almandine_iotlb,bench_cycles,12354
+almandine_iotlb,bench_cycles,12333
 almandine_iotlb,bench_hit_latency_max,6
 almandine_iotlb,bench_lookup_rate,2
 almandine_iotlb,bench_sweep_cycles,520
 almandine_iotlb,bench_window_end_ns,8890.86
 almandine_iotlb,bench_window_start_ns,7890.06
-almandine_iotlb,cell_area_um2,11809.6
+almandine_iotlb,cell_area_um2,12668.2
 almandine_iotlb,core_area_um2,64821.6
 almandine_iotlb,die_area_um2,67087
 almandine_iotlb,excepted_endpoints,176
 almandine_iotlb,exceptions,9
-almandine_iotlb,hold_slack_ns,0.012314
+almandine_iotlb,hold_slack_ns,0.012569
 almandine_iotlb,max_delays_ns,14.833
 almandine_iotlb,period_ns,0.833
-almandine_iotlb,power_mw,193.134
-almandine_iotlb,setup_slack_ns,0.010759
-almandine_iotlb,synth_cells,56729
-almandine_iotlb,timed_endpoints,53018
-almandine_iotlb,wire_length_um,1.15706e+06
+almandine_iotlb,power_mw,194.714
+almandine_iotlb,setup_slack_ns,0.012165
+almandine_iotlb,synth_cells,61833
+almandine_iotlb,timed_endpoints,55486
+almandine_iotlb,wire_length_um,1.24141e+06
 almandine_iotlb_b0,bench_cycles,12354
 almandine_iotlb_b0,bench_hit_latency_max,6
 almandine_iotlb_b0,bench_lookup_rate,2
