@@ -1962,6 +1962,94 @@ module almandine_iotlb_tb;
       wait_lookups_done();
     end
 
+    // lost record full of four domains, then a second loss of each: every loss merges into its own domain's
+    // entry, so the floor stays where the old losses left it and each entry still covers its first page
+    begin
+      logic [15:0] domains [4] = '{16'h1c10, 16'h1c20, 16'h1c40, 16'h1c80};
+      address_t first_pages [4];
+      address_t outside_pages [4];
+      address_t bystander;
+      fill_item_t old_fill;
+      fill_item_t first_fills [4];
+      fill_item_t outside_fills [4];
+      bit used_keys [int];
+      int dropped_prior, written_prior;
+      wait_quiet();
+      probe();
+
+      // pages of the written fills in sets of their own, so that no fill evicts another
+      for (int i = 0; i < 5; i++) begin
+        address_t page;
+        int key;
+        do begin
+          page.iova = iova_of(45'(random64()), 12'($urandom()));
+          key = bank_of(page.iova[56:12]) * SETS + set_of(page.iova[56:12]);
+        end while (used_keys.exists(key));
+        used_keys[key] = 1;
+        page.did = (i < 4) ? domains[i] : 16'h1d00;
+        page.pasid = 20'h1;
+        model.table_view.force_size(page.did, page.pasid, page.iova[56:12], 2'd0);
+        if (i == 4) begin
+          bystander = page;
+          continue;
+        end
+        outside_pages[i] = page;
+        first_pages[i] = page;
+        first_pages[i].iova = iova_of(page.iova[56:12] ^ 45'h100, page.iova[11:0]);
+        model.table_view.force_size(page.did, page.pasid, first_pages[i].iova[56:12], 2'd0);
+      end
+
+      // a walk of a domain that never invalidates, older than every descriptor below
+      fill_now(TARGET_TLB, bystander);
+      old_fill = wf_queue.pop_back();
+
+      // one descriptor of each domain on its first page
+      foreach (domains[i]) command(descriptor(first_pages[i].iova[56:12], 0, domains[i], 20'h1, 0, i == 3));
+      wait_completions();
+      probe();
+      foreach (domains[i]) begin
+        fill_now(TARGET_TLB, first_pages[i]);
+        first_fills[i] = wf_queue.pop_back();
+        fill_now(TARGET_TLB, outside_pages[i]);
+        outside_fills[i] = wf_queue.pop_back();
+      end
+      if (first_fills[0].epoch != old_fill.epoch + 32'd4)
+        fail($sformatf("walk epochs %0d and %0d do not straddle the four first descriptors", old_fill.epoch,
+                       first_fills[0].epoch));
+
+      // a second descriptor of each domain, 8 pages away, so that each merged entry spans 16 pages; then
+      // SLOTS descriptors of another domain, whose activations lose all those before them
+      foreach (domains[i]) command(descriptor(first_pages[i].iova[56:12] ^ 45'h8, 0, domains[i], 20'h1, 0, 0));
+
+      // The model takes the last loss as possibly still in the input register, so the last lost descriptor
+      // is a third one of the first domain, which changes no outcome.
+      command(descriptor(first_pages[0].iova[56:12], 0, domains[0], 20'h1, 0, 0));
+      for (int i = 0; i < SLOTS; i++) command(descriptor({1'b1, 44'(random64())}, 0, 16'h1e00, 20'h1, 0, i == SLOTS - 1));
+      wait_completions();
+      probe();
+
+      dropped_prior = model.fills_dropped;
+      written_prior = model.fills_written;
+      old_fill.not_before = 0;
+      push_fill(old_fill);
+      foreach (domains[i]) begin
+        first_fills[i].not_before = 0;
+        outside_fills[i].not_before = 0;
+        push_fill(first_fills[i]);
+        push_fill(outside_fills[i]);
+      end
+      wait_fills_done();
+      if (model.fills_dropped != dropped_prior + 4 || model.fills_written != written_prior + 5)
+        fail($sformatf("the model predicted %0d of the nine fills after the merges dropped and %0d written, expected 4 and 5",
+                       model.fills_dropped - dropped_prior, model.fills_written - written_prior));
+      lookup_status(0, bystander, ST_HIT, old_fill.data);
+      foreach (domains[i]) begin
+        lookup_status(i % 2, first_pages[i], ST_MISS, '0);
+        lookup_status(1 - i % 2, outside_pages[i], ST_HIT, outside_fills[i].data);
+      end
+      wait_lookups_done();
+    end
+
     // fills racing activations and retirements
     walker_on = 1;
     walker_min = 2;

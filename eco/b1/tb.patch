@@ -70,7 +70,7 @@
        default: begin
          if ($urandom_range(99) < 70 && working.size() > 0) address = working[$urandom_range(working.size() - 1)];
          else address = address_in_bank(lk_hot_bank);
-@@ -2511,6 +2532,300 @@
+@@ -2599,6 +2620,300 @@
      wait_ring_idle();
    endtask
  
@@ -371,7 +371,7 @@
    // RUN
    initial begin
      longint watchdog_cycles;
-@@ -2572,6 +2887,11 @@
+@@ -2660,6 +2975,11 @@
      cpl_ready_percent = 100;
      cpl_seen_valid = 0;
      cpl_last_data = 0;
@@ -383,7 +383,7 @@
      fresh_percent = 30;
      ring_in_valid = 0;
      ring_in_data = 0;
-@@ -2617,6 +2937,7 @@
+@@ -2705,6 +3025,7 @@
  
      model = new();
      ring = new(model);
@@ -391,7 +391,7 @@
      ring.core_period_ns = period_ns;
      ring.ring_period_ns = ring_period_ns;
      for (int i = 0; i < 4; i++) traffic_dids.push_back(16'($urandom()));
-@@ -2645,7 +2966,10 @@
+@@ -2733,7 +3054,10 @@
  
      case (test_name)
        "workload": test_workload();
@@ -403,7 +403,7 @@
        "ranges": test_ranges();
        "matchers": test_matchers();
        "conflicts": test_conflicts();
-@@ -2655,9 +2979,18 @@
+@@ -2743,9 +3067,18 @@
        end
        "fill_domains": test_fill_domains();
        "queue": test_queue();
