@@ -18,26 +18,26 @@ almandine_iotlb,setup_slack_ns,0.012165
 almandine_iotlb,synth_cells,61833
 almandine_iotlb,timed_endpoints,55486
 almandine_iotlb,wire_length_um,1.24141e+06
-almandine_iotlb_b0,bench_cycles,12354
+almandine_iotlb_b0,bench_cycles,12333
 almandine_iotlb_b0,bench_hit_latency_max,6
 almandine_iotlb_b0,bench_lookup_rate,2
 almandine_iotlb_b0,bench_sweep_cycles,520
 almandine_iotlb_b0,bench_window_end_ns,8890.86
 almandine_iotlb_b0,bench_window_start_ns,7890.06
-almandine_iotlb_b0,cell_area_um2,11812.1
+almandine_iotlb_b0,cell_area_um2,12670.3
 almandine_iotlb_b0,core_area_um2,64821.6
 almandine_iotlb_b0,die_area_um2,67087
 almandine_iotlb_b0,excepted_endpoints,176
 almandine_iotlb_b0,exceptions,9
-almandine_iotlb_b0,hold_slack_ns,0.007314
+almandine_iotlb_b0,hold_slack_ns,0.007569
 almandine_iotlb_b0,max_delays_ns,14.833
 almandine_iotlb_b0,period_ns,0.833
-almandine_iotlb_b0,power_mw,193.136
-almandine_iotlb_b0,setup_slack_ns,0.010436
-almandine_iotlb_b0,synth_cells,56729
-almandine_iotlb_b0,timed_endpoints,53018
-almandine_iotlb_b0,touched_share,0.00104934
-almandine_iotlb_b0,wire_length_um,1.15712e+06
+almandine_iotlb_b0,power_mw,194.715
+almandine_iotlb_b0,setup_slack_ns,0.011348
+almandine_iotlb_b0,synth_cells,61833
+almandine_iotlb_b0,timed_endpoints,55486
+almandine_iotlb_b0,touched_share,0.000847726
+almandine_iotlb_b0,wire_length_um,1.24143e+06
 almandine_iotlb_b1,bench_cycles,12354
 almandine_iotlb_b1,bench_hit_latency_max,6
 almandine_iotlb_b1,bench_lookup_rate,2
