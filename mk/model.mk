@@ -1,7 +1,7 @@
 # PROTOCOL MODELS
 MODEL_NAMES := messages pipeline
 MODEL_BUILD := build/model
-MODEL_RUMUR := rumur --threads 2 --deadlock-detection stuck
+MODEL_RUMUR := rumur --threads 4 --deadlock-detection stuck
 MODEL_CC := cc -O2 -mcx16
 MODEL_LIMIT := 300
 
@@ -65,7 +65,7 @@ formal:
 	@mkdir -p $(FORMAL_BUILD)
 	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_BUILD)/fill_epoch fill_epoch.sby
 
-# Each patch breaks the RTL copy and the proof must fail in its base case.
+# Each patch breaks the RTL copy and the proof must find a counterexample.
 formal-breaks:
 	@mkdir -p $(FORMAL_BUILD)/breaks
 	@for patch in tests/cases/formal/*.patch; do \

@@ -2,13 +2,17 @@
 const
   PAGES: 2;                 -- one set per page, one way, one bank
   CHANGED: 0;               -- the page whose mapping software changes
+  DOMAINS: 2;               -- domain 0 looks up, domain 1 only invalidates
+  OTHER: 1;
   SLOTS: 2;
-  EPOCHS: 8;                -- epoch counter modulus
+  ENTRIES: 1;               -- lost record entries, one fewer than the domains
+  EPOCHS: 10;               -- epoch counter modulus, walks of up to four activations
   VERSIONS: 2;              -- page table versions of the changed page
-  WAITS: 3;                 -- outstanding waits that software allows
+  WAITS: 2;                 -- outstanding waits that software allows
 
 type
   page_t: 0..PAGES-1;
+  domain_t: 0..DOMAINS-1;
   slot_t: 0..SLOTS-1;
   epoch_t: 0..EPOCHS-1;
   version_t: 0..VERSIONS-1;
@@ -16,11 +20,15 @@ type
   wait_count_t: 0..WAITS;
   fifo_index_t: 0..SLOTS-1;
   fifo_count_t: 0..SLOTS;
+  entry_index_t: 0..ENTRIES-1;
+  entry_count_t: 0..ENTRIES;
 
   floor_t: array [page_t] of version_t;
+  covers_t: array [page_t] of boolean;
 
   descriptor_t: record
-    covers: array [page_t] of boolean;
+    domain: domain_t;
+    covers: covers_t;
     wait: boolean;
     token: token_t;
     floor: floor_t;         -- page table versions when sent
@@ -39,6 +47,14 @@ type
   entry_t: record
     valid: boolean;
     version: version_t;
+  end;
+
+  -- a lost descriptor as the record matches it, epoch undefined once it
+  -- cannot be after the walk's
+  lost_t: record
+    domain: domain_t;
+    covers: covers_t;
+    epoch: epoch_t;
   end;
 
   walker_state_t: enum { WALKER_IDLE, WALKER_WALKING, WALKER_READ };
@@ -65,8 +81,12 @@ var
   head: slot_t;
   tail: slot_t;
   epoch: epoch_t;
-  lost_valid: boolean;
-  lost_epoch: epoch_t;
+  pending_valid: boolean;
+  pending: lost_t;
+  entries: array [entry_index_t] of lost_t;   -- in order of writing, least recent first
+  entry_count: entry_count_t;
+  floor_valid: boolean;
+  floor_epoch: epoch_t;
   cursor: page_t;
   tlb: array [page_t] of entry_t;
   completions: array [fifo_index_t] of token_t;
@@ -74,6 +94,7 @@ var
 
   -- CHECKER STATE
   retired_floor: floor_t;
+  own_loss: boolean;        -- domain 0 lost a descriptor activated after the walk's epoch
 
 -- EPOCH ORDER
 function after(later: epoch_t; earlier: epoch_t): boolean;
@@ -98,9 +119,14 @@ begin
   return n;
 end;
 
+function covered(desc: descriptor_t; p: page_t): boolean;
+begin
+  return desc.domain = 0 & desc.covers[p];
+end;
+
 function masked(p: page_t): boolean;
 begin
-  return exists s: slot_t do slots[s].state = ACTIVE & slots[s].desc.covers[p] endexists;
+  return exists s: slot_t do slots[s].state = ACTIVE & covered(slots[s].desc, p) endexists;
 end;
 
 function held_waits(): wait_count_t;
@@ -117,15 +143,102 @@ begin
 end;
 
 -- FILL-DROP RULE
-function fill_dropped(p: page_t; e: epoch_t): boolean;
+-- Only domain 0 fills, so a fill is matched on its page within domain 0.
+function lost_covers(lost: lost_t; p: page_t): boolean;
+begin
+  return lost.domain = 0 & lost.covers[p];
+end;
+
+function slot_drops(p: page_t; e: epoch_t): boolean;
 begin
   if after(e, epoch) then return true; endif;
   for s: slot_t do
-    if slots[s].state = ACTIVE & slots[s].desc.covers[p] then return true; endif;
-    if slots[s].state = RETAINED & slots[s].desc.covers[p] & after(slots[s].epoch, e) then return true; endif;
+    if slots[s].state = ACTIVE & covered(slots[s].desc, p) then return true; endif;
+    if slots[s].state = RETAINED & covered(slots[s].desc, p) & after(slots[s].epoch, e) then return true; endif;
   endfor;
-  if lost_valid & after(lost_epoch, e) then return true; endif;
   return false;
+end;
+
+function record_drops(p: page_t; e: epoch_t): boolean;
+begin
+  if pending_valid & lost_covers(pending, p) then
+    if !isundefined(pending.epoch) & after(pending.epoch, e) then return true; endif;
+  endif;
+  for i: entry_index_t do
+    if i < entry_count & lost_covers(entries[i], p) then
+      if !isundefined(entries[i].epoch) & after(entries[i].epoch, e) then return true; endif;
+    endif;
+  endfor;
+  if floor_valid & after(floor_epoch, e) then return true; endif;
+  return false;
+end;
+
+function fill_dropped(p: page_t; e: epoch_t): boolean;
+begin
+  return slot_drops(p, e) | record_drops(p, e);
+end;
+
+-- LOST RECORD
+procedure remove_entry(index: entry_index_t);
+begin
+  for i: entry_index_t do
+    if i >= index & i + 1 < entry_count then entries[i] := entries[i + 1]; endif;
+  endfor;
+  entry_count := entry_count - 1;
+  undefine entries[entry_count];
+end;
+
+-- With two pages, the smallest aligned range that covers two descriptors of
+-- a domain is their union.
+procedure merge_pending();
+var
+  merged: lost_t;
+  index: entry_count_t;
+begin
+  merged := pending;
+  index := entry_count;
+  for i: entry_index_t do
+    if i < entry_count & entries[i].domain = pending.domain then index := i; endif;
+  endfor;
+  if index < entry_count then
+    for p: page_t do
+      merged.covers[p] := entries[index].covers[p] | pending.covers[p];
+    endfor;
+    remove_entry(index);
+  elsif entry_count = ENTRIES then
+    if walker_state != WALKER_IDLE & !isundefined(entries[0].epoch) then
+      floor_valid := true;
+      floor_epoch := entries[0].epoch;
+    endif;
+    remove_entry(0);
+  endif;
+  if walker_state = WALKER_IDLE then
+    undefine merged.epoch;
+  elsif !isundefined(merged.epoch) then
+    if !after(merged.epoch, walker_epoch) then undefine merged.epoch; endif;
+  endif;
+  entries[entry_count] := merged;
+  entry_count := entry_count + 1;
+  pending_valid := false;
+  undefine pending;
+end;
+
+-- Epochs in the record are distinct, so at most one entry is cleared.
+procedure expire_record();
+var old: epoch_t;
+begin
+  old := (epoch + EPOCHS / 2) % EPOCHS;
+  for i: entry_index_t do
+    if i < entry_count then
+      if !isundefined(entries[i].epoch) then
+        if entries[i].epoch = old then remove_entry(i); endif;
+      endif;
+    endif;
+  endfor;
+  if floor_valid & floor_epoch = old then
+    floor_valid := false;
+    undefine floor_epoch;
+  endif;
 end;
 
 -- TOKENS
@@ -154,8 +267,12 @@ begin
   head := 0;
   tail := 0;
   epoch := 0;
-  lost_valid := false;
-  undefine lost_epoch;
+  pending_valid := false;
+  undefine pending;
+  undefine entries;
+  entry_count := 0;
+  floor_valid := false;
+  undefine floor_epoch;
   cursor := 0;
   for p: page_t do
     undefine tlb[p];
@@ -167,9 +284,31 @@ begin
   undefine completion;
 end;
 
+-- A record epoch that is not after the walk's epoch can drop neither its
+-- fill nor, since it expires first, a later walk's. Such epochs are
+-- forgotten to keep the state space small: the floor is cleared, entries
+-- keep their domain and pages until merged or replaced, and the other
+-- domain's slots, whose epochs only ever reach the record, drop theirs. So
+-- a merge covers at least the pages that the block's does.
+procedure forget_epochs();
+begin
+  floor_valid := false;
+  undefine floor_epoch;
+  for i: entry_index_t do
+    if i < entry_count then undefine entries[i].epoch; endif;
+  endfor;
+  for s: slot_t do
+    if slots[s].state != FREE then
+      if slots[s].desc.domain = OTHER then undefine slots[s].epoch; endif;
+    endif;
+  endfor;
+end;
+
 procedure clear_walker();
 begin
   walker_state := WALKER_IDLE;
+  forget_epochs();
+  own_loss := false;
   undefine walker_page;
   undefine walker_epoch;
   undefine walker_version;
@@ -190,15 +329,17 @@ end;
 
 -- SOFTWARE
 rule "software changes a mapping"
-  page_table[CHANGED] < VERSIONS - 1
+  !pending_valid & page_table[CHANGED] < VERSIONS - 1
 ==>
 begin
   page_table[CHANGED] := page_table[CHANGED] + 1;
 end;
 
+-- Descriptors for page 1 always wait. The other domain's descriptors take
+-- the place of its silent ones.
 ruleset target: page_t; wait: boolean do
   rule "software sends an invalidation"
-    !command_full & (!wait | waits < WAITS)
+    !pending_valid & !command_full & (!wait | waits < WAITS) & (wait | target = CHANGED)
   ==>
   begin
     undefine command;
@@ -206,6 +347,7 @@ ruleset target: page_t; wait: boolean do
       command.covers[p] := p = target;
       if command.covers[p] then command.floor[p] := page_table[p]; endif;
     endfor;
+    command.domain := 0;
     command.wait := wait;
     if wait then
       age_tokens();
@@ -216,8 +358,23 @@ ruleset target: page_t; wait: boolean do
   end;
 end;
 
+-- The other domain's descriptors name page CHANGED of their own domain,
+-- which the requester never looks up.
+rule "other domain sends an invalidation"
+  !pending_valid & !command_full
+==>
+begin
+  undefine command;
+  command.domain := OTHER;
+  for p: page_t do
+    command.covers[p] := p = CHANGED;
+  endfor;
+  command.wait := false;
+  command_full := true;
+end;
+
 rule "software takes a completion"
-  completion_full
+  !pending_valid & completion_full
 ==>
 begin
   assert waits > 0 "completion without a wait";
@@ -232,7 +389,7 @@ end;
 -- free, and is dropped otherwise.
 ruleset p: page_t do
   rule "requester looks up a page"
-    true
+    !pending_valid
   ==>
   begin
     alias entry: tlb[p] do
@@ -250,7 +407,7 @@ end;
 
 -- WALKER
 rule "walker reads the page table"
-  walker_state = WALKER_WALKING
+  !pending_valid & walker_state = WALKER_WALKING
 ==>
 begin
   walker_version := page_table[walker_page];
@@ -264,14 +421,26 @@ rule "slot activates"
 begin
   alias slot: slots[tail] do
     assert slot.state != ACTIVE "activation into an active slot";
-    if slot.state = RETAINED then
-      lost_valid := true;
-      lost_epoch := slot.epoch;
-    endif;
     epoch := (epoch + 1) % EPOCHS;
+    expire_record();
+    if pending_valid then merge_pending(); endif;
+    if slot.state = RETAINED then
+      pending_valid := true;
+      pending.domain := slot.desc.domain;
+      pending.covers := slot.desc.covers;
+      if isundefined(slot.epoch) then
+        undefine pending.epoch;
+      else
+        pending.epoch := slot.epoch;
+      endif;
+      if walker_state != WALKER_IDLE & slot.desc.domain = 0 & after(slot.epoch, walker_epoch) then
+        own_loss := true;
+      endif;
+    endif;
     slot.state := ACTIVE;
     slot.desc := command;
     slot.epoch := epoch;
+    if command.domain = OTHER & walker_state = WALKER_IDLE then undefine slot.epoch; endif;
     slot.start := cursor;
     slot.done := false;
   endalias;
@@ -280,8 +449,19 @@ begin
   undefine command;
 end;
 
+-- The input register is merged at the next edge, or by the next activation
+-- after its own expiry. Only the fill check reads the record and only an
+-- activation writes it, so every other step is held until the merge, which
+-- it commutes with.
+rule "lost record merges"
+  pending_valid
+==>
+begin
+  merge_pending();
+end;
+
 rule "sweep clears a set"
-  exists s: slot_t do slots[s].state = ACTIVE & !slots[s].done endexists
+  !pending_valid & exists s: slot_t do slots[s].state = ACTIVE & !slots[s].done endexists
 ==>
 begin
   if tlb[cursor].valid & masked(cursor) then
@@ -297,7 +477,7 @@ begin
 end;
 
 rule "slot retires"
-  slots[head].state = ACTIVE & slots[head].done & (!slots[head].desc.wait | completion_count < SLOTS)
+  !pending_valid & slots[head].state = ACTIVE & slots[head].done & (!slots[head].desc.wait | completion_count < SLOTS)
 ==>
 begin
   alias slot: slots[head] do
@@ -305,7 +485,7 @@ begin
     undefine slot.start;
     undefine slot.done;
     for p: page_t do
-      if slot.desc.covers[p] & retired_floor[p] < slot.desc.floor[p] then
+      if covered(slot.desc, p) & retired_floor[p] < slot.desc.floor[p] then
         retired_floor[p] := slot.desc.floor[p];
       endif;
     endfor;
@@ -321,7 +501,7 @@ begin
 end;
 
 rule "completion is sent"
-  completion_count > 0 & !completion_full
+  !pending_valid & completion_count > 0 & !completion_full
 ==>
 begin
   completion := completions[0];
@@ -337,6 +517,8 @@ rule "fill is checked"
   walker_state = WALKER_READ
 ==>
 begin
+  assert slot_drops(walker_page, walker_epoch) | !record_drops(walker_page, walker_epoch) | own_loss
+    "fill dropped for another domain's invalidation";
   if !fill_dropped(walker_page, walker_epoch) then
     assert walker_version >= retired_floor[walker_page] "stale fill written after its slot retired";
     tlb[walker_page].valid := true;
@@ -350,7 +532,7 @@ end;
 -- the block had accepted is lost, so no mapping older than the page table
 -- may remain.
 rule "core reset"
-  true
+  !pending_valid
 ==>
 begin
   clear_iotlb();
@@ -383,3 +565,10 @@ invariant "a wait can always move on"
     | (slots[head].state = ACTIVE & slots[head].done & (!slots[head].desc.wait | completion_count < SLOTS));
 
 cover "walk in flight across the epoch wrap" walker_state != WALKER_IDLE & walker_epoch > epoch;
+
+cover "fill dropped by the floor alone"
+  walker_state = WALKER_READ & !slot_drops(walker_page, walker_epoch)
+  & floor_valid & after(floor_epoch, walker_epoch)
+  & !(exists i: entry_index_t do
+        i < entry_count & lost_covers(entries[i], walker_page) & !isundefined(entries[i].epoch)
+      endexists);

@@ -82,6 +82,12 @@ type
     floor: version_t;
   end;
 
+  -- a lost descriptor as the record matches it
+  lost_t: record
+    covers: array [set_t] of boolean;
+    epoch: epoch_t;
+  end;
+
   walker_state_t: enum { WALKER_IDLE, WALKER_WALKING, WALKER_FILL };
 
   software_t: enum { SOFTWARE_IDLE, SOFTWARE_CHANGE, SOFTWARE_SEND };
@@ -106,8 +112,10 @@ var
   head: slot_t;
   tail: slot_t;
   epoch: epoch_t;
-  lost_valid: boolean;
-  lost_epoch: epoch_t;
+  pending_valid: boolean;   -- lost record input register
+  pending: lost_t;
+  entry_valid: boolean;     -- the one record entry, of the one domain
+  entry: lost_t;
   completions: array [slot_t] of completion_t;
   completion_count: count_t;
 
@@ -182,7 +190,8 @@ begin
     if slots[s].state = ACTIVE & slots[s].desc.target = set then return true; endif;
     if slots[s].state = RETAINED & slots[s].desc.target = set & after(slots[s].epoch, e) then return true; endif;
   endfor;
-  if lost_valid & after(lost_epoch, e) then return true; endif;
+  if pending_valid & pending.covers[set] & after(pending.epoch, e) then return true; endif;
+  if entry_valid & entry.covers[set] & after(entry.epoch, e) then return true; endif;
   return false;
 end;
 
@@ -217,8 +226,10 @@ begin
   tail := 0;
   epoch := 0;
   copy_epoch := 0;
-  lost_valid := false;
-  undefine lost_epoch;
+  pending_valid := false;
+  undefine pending;
+  entry_valid := false;
+  undefine entry;
   undefine completions;
   completion_count := 0;
   cursor := 0;
@@ -513,12 +524,36 @@ begin
     copy_active[head] := false;
     head := (head + 1) % SLOTS;
   endif;
+
+  -- CLOSING EDGE: LOST RECORD
+  -- Every descriptor is of the one domain, so the input register is always
+  -- merged into the entry, as the union of their pages, and the floor is
+  -- never set. An entry that expires at an activation is cleared first.
+  if activate & entry_valid & entry.epoch = (epoch + 1 + EPOCHS / 2) % EPOCHS then
+    entry_valid := false;
+    undefine entry;
+  endif;
+  if pending_valid then
+    if entry_valid then
+      for p: set_t do
+        pending.covers[p] := pending.covers[p] | entry.covers[p];
+      endfor;
+    endif;
+    entry_valid := true;
+    entry := pending;
+    pending_valid := false;
+    undefine pending;
+  endif;
+
   if activate then
     alias slot: slots[tail] do
       assert slot.state != ACTIVE "activation into an active slot";
       if slot.state = RETAINED then
-        lost_valid := true;
-        lost_epoch := slot.epoch;
+        pending_valid := true;
+        for p: set_t do
+          pending.covers[p] := p = slot.desc.target;
+        endfor;
+        pending.epoch := slot.epoch;
       endif;
       epoch := (epoch + 1) % EPOCHS;
       slot.state := ACTIVE;
