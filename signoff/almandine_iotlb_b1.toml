@@ -139,10 +139,10 @@ from = ["u_counters.core_snapshot"]
 reason = "Written in the cycle that core_ack rises and held until the next request, which cannot begin before the ring has dropped ring_req. The ring takes it into its response register when the synchronized acknowledge is seen."
 
 # The ECO builds CONTROL bit 1 from the ring-domain spare flop beside the ring node
-# (spare_g00_sdfh0, by the ECO's plan report), and the synchronizer from two clk spare
+# (spare_g01_sdfh0, by the ECO's plan report), and the synchronizer from two clk spare
 # flops, each with a NOR2 of the core reset.
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_g00_sdfh0"]
+from = ["spare_g01_sdfh0"]
 gated_by = ["u_core_reset.rst"]
 reason = "CONTROL sweep_miss level (u_ring.u_config_regs.sweep_miss in the RTL), through a two-stage synchronizer on clk (u_sweep_miss_sync in the RTL), which the core reset clears."
