@@ -57,22 +57,22 @@ almandine_iotlb_b1,setup_slack_ns,0.01
 almandine_iotlb_b1,synth_cells,55608
 almandine_iotlb_b1,timed_endpoints,53028
 almandine_iotlb_b1,wire_length_um,1.15807e+06
-almandine_iotlb_c0,bench_cycles,12754
+almandine_iotlb_c0,bench_cycles,12734
 almandine_iotlb_c0,bench_hit_latency_max,6
 almandine_iotlb_c0,bench_lookup_rate,2
 almandine_iotlb_c0,bench_sweep_cycles,520
 almandine_iotlb_c0,bench_window_end_ns,7806.52
 almandine_iotlb_c0,bench_window_start_ns,6949.72
-almandine_iotlb_c0,cell_area_um2,12583.8
+almandine_iotlb_c0,cell_area_um2,13195.3
 almandine_iotlb_c0,core_area_um2,64821.6
 almandine_iotlb_c0,die_area_um2,67087
 almandine_iotlb_c0,excepted_endpoints,180
 almandine_iotlb_c0,exceptions,9
-almandine_iotlb_c0,hold_slack_ns,0.007013
+almandine_iotlb_c0,hold_slack_ns,0.006702
 almandine_iotlb_c0,max_delays_ns,14.714
 almandine_iotlb_c0,period_ns,0.714
-almandine_iotlb_c0,power_mw,224.838
-almandine_iotlb_c0,setup_slack_ns,0.000671
-almandine_iotlb_c0,synth_cells,57334
-almandine_iotlb_c0,timed_endpoints,53038
-almandine_iotlb_c0,wire_length_um,1.23176e+06
+almandine_iotlb_c0,power_mw,227.837
+almandine_iotlb_c0,setup_slack_ns,0.011416
+almandine_iotlb_c0,synth_cells,60089
+almandine_iotlb_c0,timed_endpoints,55506
+almandine_iotlb_c0,wire_length_um,1.19957e+06
