@@ -64,9 +64,12 @@ follows.
        per domain, and a fill is dropped only on a match with a slot or an
        entry. Only when a fifth domain loses a descriptor does the floor
        drop older fills of every domain.
-     - +test=fills, +test=fill_domains at 8 and 2 slots (make
-       sim-slots2), formal proofs of the fill rule and of the lost record
-       (make formal), Murphi models (make model)
+     - +test=fills with its fill_domains and lost-record cases, at 8
+       and at 2 slots (make sim-slots2), the fill-port proof (make
+       formal), Murphi models (make model). Open: no proof of the
+       record's own update, and neither the bench nor the models check
+       the clear of an entry or the floor 2^31 activations after its
+       epoch.
    * - 6
      - Registered readys stay high for two to three cycles after ``rst_n``
        falls, and a wait descriptor taken then is erased.

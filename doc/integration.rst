@@ -296,8 +296,10 @@ the block's own share, measured from the straps under the pads, and the
 chip's drop from its supply to the pads adds to it.
 
 The grid was rebuilt after sign-off run 04 read 88.1% on VDD and 92.1% on
-VSS with the bumps on only a third of the straps. On the layouts of release
-1.2, sign-off read the following at TT on the workload.
+VSS with the bumps on only a third of the straps. On the current layouts
+(layout runs 51 and 52, with the lost record), sign-off read the following
+at TT on the workload. Release 1.2's layouts read 1.62% on VDD, 1.79% on
+VSS and 193.1 mW for A0, B0 and B1, and 2.35% and 224.8 mW for C0.
 
 .. list-table::
    :header-rows: 1
@@ -308,25 +310,25 @@ VSS with the bumps on only a third of the straps. On the layouts of release
      - worst drop
      - power
    * - A0
-     - 22
-     - 1.62% (11.3 mV) on VDD, 1.79% (12.6 mV) on VSS
-     - 193.1 mW
+     - 26
+     - 1.49% (10.4 mV) on VDD, 1.83% (12.8 mV) on VSS
+     - 194.7 mW
    * - B0
-     - 23
-     - 1.62% (11.3 mV) on VDD, 1.79% (12.6 mV) on VSS
-     - 193.1 mW
+     - 27
+     - 1.49% (10.4 mV) on VDD, 1.83% (12.8 mV) on VSS
+     - 194.7 mW
    * - B1
-     - 24
-     - 1.62% (11.3 mV) on VDD, 1.79% (12.6 mV) on VSS
-     - 193.1 mW
+     - 30
+     - 1.49% (10.4 mV) on VDD, 1.83% (12.8 mV) on VSS
+     - 194.7 mW
    * - C0
-     - 25
-     - 2.35% (16.4 mV) on the worse rail
-     - 224.8 mW at 714 ps
+     - 29
+     - 2.04% (14.3 mV) on VDD, 2.47% (17.3 mV) on VSS
+     - 227.8 mW at 714 ps
 
-In A0 the worst node of both rails is a clock-tree leaf buffer. At 193.1 mW
-each rail carries about 276 mA, of which 177.1 mW are the 24 SRAMs with the
-added 4 mW each, and at 224.8 mW about 321 mA. The power figures are
+The worst nodes of both rails are clock-tree leaf buffers. At 194.7 mW each
+rail carries about 278 mA, of which 177.1 mW are the 24 SRAMs with the
+added 4 mW each, and at 227.8 mW about 325 mA. The power figures are
 estimates, because the SRAM's power comes from its typical-only view.
 
 

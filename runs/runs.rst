@@ -42,6 +42,9 @@ Run   Commit   Stage         WNS      TNS      Hold     Overflow  DRC  Area    U
 47    3e6654f  detail route  +4.5     0        +7.1     0         0    46,496  72%    Revision C0
 48    49e2534  detail route  +9.9     0        +12.3    26        0    45,737  71%    Release 1.2
 49    49e2534  detail route  +4.5     0        +7.1     0         0    46,496  72%    Release 1.2
+50    6f586f5  detail route  +1.2     0        +12.9    21        0    n/a     n/a    Fill drop: the lost record
+51    0a30812  detail route  +7.2     0        +12.6    18        0    46,596  72%    Fill drop: the lost record
+52    6f586f5  detail route  +10.0    0        +6.9     2         0    47,123  73%    Fill drop: the lost record
 ====  =======  ============  =======  =======  =======  ========  ===  ======  =====  ==========================
 
 Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
@@ -119,3 +122,13 @@ clean clone of 49e2534. Run 48 (A0) has the DEF of runs 39 to 42 (MD5
 (C0) has run 47's DEF (MD5 ea37048e...), and C0's ECO stage on it gave the DEF
 of sign-off run 21 (MD5 24b2a1f1...). Sign-off runs 22 to 25 (A0, B0, B1 and
 C0) are its release runs. Their record is Release 1.2: C0 and the release runs.
+
+Runs 50 to 52 are the layouts of the lost record (record: Fill drop: the
+lost record and the new layouts), built from the working copies of the
+commits named. Run 50 (A0) sized its outline from the grown cell area, to
+213.08 um by 319.68 um, outside the locked die area, and was not signed off;
+run 51 (A0) holds the core width of the RTL freeze. Run 52 is C0, whose ECO
+stage changed nothing. Sign-off runs 26 (A0), 27 (B0), 28 and 30 (B1) and
+29 (C0) judged runs 51 and 52 and the ECOs on run 51, with ``--record``;
+run 28 failed its crossings check on the name of a spare flop in B1's
+configuration, and run 30 repeated it after the name was mended.

@@ -38,25 +38,25 @@ almandine_iotlb_b0,synth_cells,61833
 almandine_iotlb_b0,timed_endpoints,55486
 almandine_iotlb_b0,touched_share,0.000847726
 almandine_iotlb_b0,wire_length_um,1.24143e+06
-almandine_iotlb_b1,bench_cycles,12354
+almandine_iotlb_b1,bench_cycles,12333
 almandine_iotlb_b1,bench_hit_latency_max,6
 almandine_iotlb_b1,bench_lookup_rate,2
 almandine_iotlb_b1,bench_sweep_cycles,520
 almandine_iotlb_b1,bench_window_end_ns,8890.86
 almandine_iotlb_b1,bench_window_start_ns,7890.06
-almandine_iotlb_b1,cell_area_um2,11812.1
+almandine_iotlb_b1,cell_area_um2,12670.3
 almandine_iotlb_b1,core_area_um2,64821.6
 almandine_iotlb_b1,die_area_um2,67087
 almandine_iotlb_b1,excepted_endpoints,180
 almandine_iotlb_b1,exceptions,9
-almandine_iotlb_b1,hold_slack_ns,0.007314
+almandine_iotlb_b1,hold_slack_ns,0.007569
 almandine_iotlb_b1,max_delays_ns,14.833
 almandine_iotlb_b1,period_ns,0.833
-almandine_iotlb_b1,power_mw,193.138
-almandine_iotlb_b1,setup_slack_ns,0.01
-almandine_iotlb_b1,synth_cells,55608
-almandine_iotlb_b1,timed_endpoints,53028
-almandine_iotlb_b1,wire_length_um,1.15807e+06
+almandine_iotlb_b1,power_mw,194.716
+almandine_iotlb_b1,setup_slack_ns,0.012129
+almandine_iotlb_b1,synth_cells,62170
+almandine_iotlb_b1,timed_endpoints,55496
+almandine_iotlb_b1,wire_length_um,1.24225e+06
 almandine_iotlb_c0,bench_cycles,12734
 almandine_iotlb_c0,bench_hit_latency_max,6
 almandine_iotlb_c0,bench_lookup_rate,2

@@ -10,141 +10,137 @@ counters sit on a register ring with its own clock. The block is one flat level
 (`almandine_iotlb`, no hierarchy) in ASAP7 at 1.2 GHz, and at 1.4 GHz in
 revision C0.
 
-<img src="runs/almandine_iotlb_grid.png" width="240" alt="A0: final layout with the M8 and M9 power grid (layout run 40)"> <img src="runs/almandine_iotlb_c0_placement.png" width="240" alt="C0: placed layout of run 47, the same four bank columns and band at 714 ps">
+<img src="runs/almandine_iotlb_grid.png" width="240" alt="A0: final layout with the M8 and M9 power grid (layout run 51)"> <img src="runs/almandine_iotlb_c0_placement.png" width="240" alt="C0: placed layout of run 52, the same four bank columns and band at 714 ps">
 
 **Release 1.2** is the latest release: commit 49e2534, with SIGNOFF PASS
-for A0 (`almandine_iotlb`, sign-off run 22), B0 (`almandine_iotlb_b0`, run
-23), B1 (`almandine_iotlb_b1`, run 24) and C0 (`almandine_iotlb_c0`, run
-25), all release runs of one `make signoff SIGNOFF_ARGS=--release` on a
-clean checkout (release 1.1 is commit ecda6ee, release 1.0 f41c54a). Its
-figures stand in `runs/signoff.csv` and in the table below. Release 1.2
-adds revision C0, the 1.4 GHz speed grade: B1's function laid out afresh at
-a 714 ps `clk` in A0's outline, ports, pins and pin order. C0's limiting
-class is the command inputs into the command queue (`cmd_data[58]` into
-`u_queue.gen_entry[1].word[58]`, +0.7 ps at SS). Its registers' clock
-arrives 279 to 379 ps after the edge at SS, 14.39% of its 98,183 cells are
-SLVT, and it draws 224.8 mW at TT on the workload (A0 193.1 mW). The
-hand-off views of every revision are aligned with the block's own timing,
-so no setup or hold arc is optimistic. A0, B0 and B1 have release 1.1's
-DEFs (MD5 93b12ac1..., 6a83374b... and 6da511cc...) and figures. Run
-records: Release 1.2: C0 and the release runs; Revision C0: the 1.4 GHz
-speed grade; DRC on further window draws (in `runs/`).
+for A0, B0, B1 and C0 in release runs 22 to 25 of one `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout (release 1.1 is commit ecda6ee,
+release 1.0 f41c54a). Its figures stand in the run record Release 1.2: C0
+and the release runs.
+
+Main has moved on from release 1.2 with the repair of the fill-drop rule.
+A lost descriptor is now kept in a four-entry lost record with one entry
+per domain, so a domain's fills are no longer dropped while another domain
+invalidates (Interface Specification, sections Fill Drop and Lost Record).
+The RTL of every revision changed, so A0 and C0 were laid out again (layout
+runs 51 and 52) and B0 and B1 are the ECOs on the new A0. Every ECO script
+of the earlier layouts is still part of the build (C0's ECO stage changed
+nothing on run 52). Sign-off runs
+26 (A0), 27 (B0), 30 (B1) and 29 (C0) on the working build passed with
+`--record`, and their figures stand in `runs/signoff.csv` and in the table
+below. Release 1.3, a `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout of these layouts, has not been made yet. Run record: Fill drop:
+the lost record and the new layouts (in `runs/`).
 
 ## RTL freeze
 
-The RTL is frozen at commit 7840638 (`SWEEP_SLOTS = 8`). The die is
-211.464 um by 317.25 um (core 207.144 um by 312.93 um), 65.9% utilized with the
-SRAMs at the floorplan stage; the locked limits hold the die area. B0 changes
-no RTL and no test, so it is a timing change made by the scripted ECO (`make
-b0`) on a copy of the routed A0. B1's RTL, reference model and bench changes
-are patches in `eco/b1/` that make applies to a copy (`make b1-src`); the
-frozen RTL and bench stay as they are.
+The RTL was frozen at commit 7840638 (`SWEEP_SLOTS = 8`) and changed once
+since, at 6f586f5, by the lost record of the fill-drop rule. The die is
+211.464 um by 317.25 um (core 207.144 um by 312.93 um), and the layout
+flow holds the core width, so the outline stays fixed as the cell area
+grows; A0 is 67.0% utilized with the SRAMs at the floorplan stage, and the
+locked limits hold the die area. B0 changes no RTL and no test, so it is a
+timing change made by the scripted ECO (`make b0`) on a copy of the routed
+A0. B1's RTL, reference model and bench changes are patches in `eco/b1/`
+that make applies to a copy (`make b1-src`), and the committed RTL and
+bench stay as they are. C0 carries B1's function.
 
 ## Targets and results
 
-A0 is sign-off run 22 on layout run 48, B0 sign-off run 23 on the B0 ECO of
-it, B1 sign-off run 24 on the B1 ECO of B0, and C0 sign-off run 25 on layout
-run 49 with C0's ECO stage, all release runs from one `make signoff` on a
-clean checkout of commit 49e2534; every own check passed in the same build
-(A0's overflow open).
-Release 1.1's runs 15 to 17 (layout run 42) gave A0's, B0's and B1's
-figures, and sign-off run 21, C0's recorded run, gave C0's. Sign-off runs 10, 11
-and 12 (commit 4de8929, layout run 40, the same DEF) gave the same figures.
-"Flow" marks the layout flow's or an ECO's own figure, "own" the project's
-own checks in the same run.
+A0 is sign-off run 26 on layout run 51, B0 sign-off run 27 on the B0 ECO of
+it, B1 sign-off run 30 on the B1 ECO of B0, and C0 sign-off run 29 on
+layout run 52 with C0's ECO stage, all with `--record` on the working build,
+one at a time, from commit 8ead142 (run 26) to 3a4f1fb (runs 29 and 30);
+every own check passed on the same
+layouts (A0's overflow open). Runs 26 and 27 ran the bench before its
+lost-record case was added (commit ba05994). A run of sign-off's bench,
+coverage and mutant checks alone on A0 after it caught 28 of 30 and 20 of
+20. "Flow" marks the layout flow's or an ECO's own figure, "own" the
+project's own checks on the same layout.
 
-| Target | Specification | A0 (sign-off run 22) | B0 (sign-off run 23) | B1 (sign-off run 24) | C0 (sign-off run 25) |
+| Target | Specification | A0 (sign-off run 26) | B0 (sign-off run 27) | B1 (sign-off run 30) | C0 (sign-off run 29) |
 |---|---|---|---|---|---|
-| Core clock | A0, B0, B1 833 ps (1.2 GHz), C0 714 ps (1.4 GHz), setup at SS | +10.8 ps (`cmd_data[20]` into the command queue); flow +9.9 ps | +10.4 ps; flow +9.9 ps | +10.0 ps; flow +9.9 ps | 714 ps: +0.7 ps (SS, `cmd_data[58]` into the command queue); flow +0.03 ps after the ECO |
-| Hold | A0 5 ps, B0, B1 and C0 10 ps uncertainty | +12.3 ps at FF | +7.3 ps at FF | +7.3 ps at FF | +7.0 ps at FF (10 ps uncertainty) |
-| Max transition | A0 120 ps, B0, B1 and C0 90 ps | 113.9 ps at SS | 87.1 ps at SS | 87.2 ps at SS | within 90 ps (electrical passed) |
-| Clock-path slew | 90 ps (SDC) | own: 73.6 ps at SS, 40.9 ps at FF | own: 73.6 ps at SS, 41.0 ps at FF | own: 73.7 ps at SS, 41.0 ps at FF | own: 79.3 ps at SS, 61.5 ps at FF |
-| Clock slew at the registers | 60 ps at TT | 31.4 ps | 31.4 ps | 31.4 ps | 35.4 ps |
-| Port skew | 5% of the period (41.65 ps; C0 35.7 ps) | 21.0 ps (SS) | 21.0 ps (SS) | 20.9 ps (SS) | 26.8 ps (SS), 22.8 ps (TT), 21.6 ps (FF) |
-| SRAM clock advance | at least 30 ps at FF (own) | 37.8 ps | tree frozen | tree frozen | 45.6 ps |
-| IR drop | 2.5% per rail (4 mW per macro; C0 4.67 mW) | 1.62% VDD (11.3 mV), 1.79% VSS (12.6 mV); own 1.83% and 2.07% | 1.62% VDD, 1.79% VSS | 1.62% VDD, 1.79% VSS | 2.35% on the worse rail (16.4 mV) at 4.67 mW per macro; own 1.60% VDD, 2.37% VSS |
-| Global-route overflow | none (own) | 26 tracks after repair (open); detailed routing clean | ECO routes its nets only | ECO routes its nets only | 0 tracks (layout run 47); detailed routing clean |
+| Core clock | A0, B0, B1 833 ps (1.2 GHz), C0 714 ps (1.4 GHz), setup at SS | +12.2 ps (`cmd_valid` into a command-queue clock gate); flow +7.2 ps | +11.3 ps; flow +7.2 ps | +12.1 ps; flow +7.2 ps | 714 ps: +11.4 ps (`cmd_data[27]` into the command queue); flow +10.0 ps |
+| Hold | A0 5 ps, B0, B1 and C0 10 ps uncertainty | +12.6 ps at FF | +7.6 ps at FF | +7.6 ps at FF | +6.7 ps at FF |
+| Max transition | A0 120 ps, B0, B1 and C0 90 ps | 114.6 ps at SS | 84.2 ps at SS | 87.2 ps at SS | 82.1 ps at SS |
+| Clock-path slew | 90 ps (SDC) | own: 79.7 ps at SS, 42.3 ps at FF | own: 79.7 ps at SS, 42.3 ps at FF | same tree as B0 | own: 65.9 ps at SS, 57.6 ps at FF |
+| Clock slew at the registers | 60 ps at TT | 36.3 ps | 36.3 ps | 36.3 ps | 31.0 ps |
+| Port skew | 5% of the period (41.65 ps; C0 35.7 ps) | 28.4 ps (SS), 18.4 ps (TT), 14.6 ps (FF) | 28.4 ps (SS) | 28.5 ps (SS) | 27.1 ps (SS), 22.0 ps (TT), 19.2 ps (FF) |
+| SRAM clock advance | at least 30 ps at FF (own) | 37.1 ps | tree frozen | tree frozen | 32.8 ps |
+| IR drop | 2.5% per rail (4 mW per macro; C0 4.67 mW) | 1.49% VDD (10.4 mV), 1.83% VSS (12.8 mV); own 1.94% and 2.06% | 1.49% VDD, 1.83% VSS | 1.49% VDD, 1.83% VSS | 2.04% VDD (14.3 mV), 2.47% VSS (17.3 mV) at 4.67 mW per macro; own 2.07% and 2.36% |
+| Global-route overflow | none (own) | 18 tracks after repair (open); detailed routing clean | ECO routes its nets only | ECO routes its nets only | 2 tracks after repair (open, under C0's ceiling of 26); detailed routing clean |
 | DRC | clean | deck passed on 141 of 704 windows; router 0 | deck passed on 141 of 704 windows; router 0 | deck passed on 141 of 704 windows; router 0 | deck passed on 141 of 704 windows; router 0 |
-| LVS | clean | 0 shorts, 0 of 93,308 nets open | 0 shorts, 0 of 93,348 nets open | 0 shorts, 0 of 93,405 nets open | passed |
+| LVS | clean | 0 shorts, 0 of 100,681 nets open | 0 shorts, 0 of 100,712 nets open | 0 shorts, 0 of 100,762 nets open | 0 shorts, 0 of 106,466 nets open |
 | Equivalence | proved | netlist and RTL equivalent (sign-off `equiv`, `rtl`) | the same, and `make equiv-b0` | netlist and patched RTL equivalent (sign-off `equiv`, `rtl`) | netlist and patched RTL equivalent (sign-off `equiv`, `rtl`, and `make equiv-c0`) |
-| Instances touched by B0 | at most 3% (about 2,700) | | 95 (40 added, 55 resized, 0 moved), 0.10% | |  |
-| Frozen | B0: logic, ports, pins, pin order, outline, clock tree; B1: cells and fill too | | 0 changes | 0 changes to cells, fill, ports, pins, pin order, outline, clock tree, V0, V7, M8, V8, M9; 110 nets rerouted | 0 changes to ports, pins, pin order and outline against A0 |
-| Spare cells | about 1% of cell area, every site within 30 um (own) | 80 groups, 0.99%, farthest site 16.6 um | same | 62 cells of 20 groups used | 80 groups, 0.93%, farthest site 16.6 um |
-| Hold-buffer area | under 7% of cell area (own) | 3.34% (4,931 buffers) | 3.34% (none added) | no cell added | 2.29% (3,452 buffers) |
-| SLVT share | at most 32% of cells (own) | 6.74% of 90,533 cells | 6.79% of 90,573 cells | same cells as B0 | 14.39% of 98,183 cells |
+| Instances touched by B0 | at most 3% (about 2,900) | | 83 (31 added, 52 resized, 0 moved), 0.08% | |  |
+| Frozen | B0: logic, ports, pins, pin order, outline, clock tree; B1: cells and fill too | | 0 changes | 0 changes to cells, fill, ports, pins, pin order, outline, clock tree, V0, V7, M8, V8, M9; 96 nets rerouted | 0 changes to ports, pins, pin order and outline against A0 |
+| Spare cells | about 1% of cell area, every site within 30 um (own) | 80 groups, 0.92%, farthest site 16.6 um | same | 55 cells of 15 groups used | 80 groups, 0.89%, farthest site 16.6 um |
+| Hold-buffer area | under 7% of cell area (own) | 3.18% (4,919 buffers) | 3.18% (none added) | no cell added | 1.87% (2,995 buffers) |
+| SLVT share | at most 32% of cells (own) | 10.06% of 97,909 cells | 10.09% of 97,940 cells | same cells as B0 | 16.47% of 103,703 cells |
 | Lookup rate | 2 per cycle to different banks | 2.000 | same RTL | 2.000 | 2.000 |
 | Hit latency | at most 7 cycles | 6 | same RTL | 6 | 6 |
 | Idle full sweep | at most 600 cycles | 520 | same RTL | 520 | 520 |
-| Cells | 114,000 locked | 56,729 synthesized, 90,533 after layout | 90,573 after the ECO | 55,608 synthesized from the patched RTL, 90,573 (no cell added, removed, moved or resized) after the ECO | 57,334 synthesized from the patched RTL, 98,183 after layout |
+| Cells | 114,000 locked | 61,833 synthesized, 97,909 after layout | 97,940 after the ECO | 62,170 synthesized from the patched RTL, 97,940 (no cell added, removed, moved or resized) after the ECO | 60,089 synthesized from the patched RTL, 103,703 after layout |
 | Outline | 211.464 x 317.25 um (67,080 to 67,095 um2) | 67,087 um2 | frozen | frozen | 67,087 um2 (211.464 x 317.25 um) |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100% lines, 99.6% branches; 27 of 30, 20 of 20 | same | 100% lines, 99.6% branches; 27 of 30, 20 of 20 (patched RTL and bench) | 100% lines, 99.2% branches; 27 of 30, 20 of 20 |
-| Power | | 193.1 mW at TT on the workload (estimate: typical-only SRAM view) | 193.1 mW | 193.1 mW | 224.8 mW at TT on the workload at 714 ps (estimate) |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.3% branches; 27 of 30, 19 of 20 (28 of 30, 20 of 20 with the bench of ba05994) | same as A0 | 99.7% lines, 99.3% branches; 28 of 30, 20 of 20 (patched RTL and bench) | 99.7% lines, 98.9% branches; 28 of 30, 20 of 20 |
+| Power | | 194.7 mW at TT on the workload (estimate: typical-only SRAM view) | 194.7 mW | 194.7 mW | 227.8 mW at TT on the workload at 714 ps (estimate) |
 
 ## Status
 
-- Closed: RTL, testbench, coverage, mutants, models and the epoch proof;
-  the power grid; spare cells in the A0 base with their census and clock
-  checks; A0, B0, B1 and C0 through one whole `make signoff` from a clean
-  checkout with release runs (release 1.2, as A0, B0 and B1 in release
-  1.1); the B0 ECO with its own checks;
-  the B1 patch, bench, ECO and its frozen check; the revision table of
-  period, hold uncertainty and transition, read by every mode file, the
-  bench and workload rules and the view rules (A0's and B0's written SDC
-  equal release 1.1's); the hand-off views of all revisions, aligned with
-  the block's own timing and compared with it at ideal port transitions and
-  at 40 ps (all four on the release build), with the
-  pin check of their abstracts; B1's `cells_added` of 3 traced to three
-  TIEHI spare cells that hung on no net in B0.
-- C0: SIGNOFF PASS at 714 ps in its release run 25, with the figures of
-  its recorded sign-off run 21 (+0.7 ps setup at
-  SS, +7.0 ps hold at FF, port skew 26.8 ps, drop 2.35%, transition, clock
-  slew, drc, lvs, the frozen drop-in claim against A0, equivalence, bench,
-  gate simulation, coverage and mutants), and every own check passed on
-  the same layout (`make c0-own-checks`, `make equiv-c0`). In run 20 the
-  command queue's registers were 44.4 ps late, where the later layout
-  stages had split slow clock nets above the queue's gates; C0's ECO stage
-  now grows the clock drivers of late port register branches on the
-  extracted wires. The tree's latency fell from 503 to 575 ps (A0's tree at 714
-  ps, layout run 43) to 279 to 379 ps at SS. Record: Revision C0: the 1.4
-  GHz speed grade.
+- Closed: the fill-drop repair (lost record) in the RTL, the reference
+  model, the bench (`fill_domains` inside both `fills` runs and at two
+  slots, and the lost-record case of `test_fills`), the fill-port proof and
+  the Murphi models, and both specifications; A0, B0, B1 and C0 laid out
+  again or rebuilt by their ECOs on the new RTL and signed off in recorded
+  runs 26, 27, 30 and 29; the own checks of all four on the same layouts;
+  `make equiv-b0` and `make equiv-c0` (EQUIVALENT); the B0 and B1 ECO stamps with the revision table;
+  the flow check of the scan-shift slack of every revision; the four-state
+  reset bench on B1's patched RTL in CI and `make signoff`; the power grid;
+  spare cells with their census and clock checks; the B1 patch, bench, ECO
+  and its frozen check; the revision table of period, hold uncertainty and
+  transition, read by every mode file, the bench and workload rules and
+  the view rules.
+- Not yet done on the new layouts: release 1.3 (`make signoff
+  SIGNOFF_ARGS=--release` on a clean checkout), the hand-off views of the
+  four revisions with their views and pin checks, and further drc draws.
+  Release 1.2's views and draws stand for its own layouts only.
 - Open, in `signoff/pending`:
-  - Global-route overflow of A0: 26 tracks at the top channel mouths (11 on
-    layout run 37, 30 on run 31) after three attempts. Detailed routing
-    starts with that overflow and ends clean. C0 routes every net again
-    after the repair at global route and has none (run 47).
+  - Global-route overflow of A0: 18 tracks at the top channel mouths on
+    layout run 51 (26 on run 48, 11 on run 37, 30 on run 31) after three
+    attempts. Detailed routing starts with that overflow and ends clean. C0
+    has 2 tracks (run 52), under the 26 that its own check lets stay open.
 - Weaknesses, not failing a check:
-  - C0's setup margin is thin: +0.7 ps at SS on the command inputs into
-    the queue, whose capture the port-skew correction brought earlier.
-  - Mutants 1, 19 and 30 survive in A0, B1 and C0 (1 and 30 equivalent, 19
-    equivalent under the 16 ns reset minimum); no mutant of the draw fell in
-    B1's new logic, so nine deliberate faults built outside the tree stand
-    as its only fault evidence (each caught).
+  - C0's static drop on VSS is 2.47% against the 2.5% limit (sign-off run
+    29, at a clock leaf buffer at the die's top edge), and A0's
+    worst SRAM crossing reads 89.95 ps against 90 ps (own measure).
+  - The clear of a lost-record entry or of the floor 2^31 activations
+    after its epoch is reached by no simulation and checked by no model
+    (lines 263 and 264 of `rtl/sweep_ctrl.sv` stay uncovered), and no proof
+    covers the record's own update. The record is checked by the bench
+    through the reference model and by the fill-port proof at its ports.
+  - The Design Specification's sentence that a fill is not dropped for an
+    activation it does not match holds with two bounded exceptions: a
+    merged entry may drop its own domain's fills outside the merged
+    descriptors, and the floor drops every domain's older fills once five
+    domains have lost descriptors since the fill's miss.
+  - Mutants 1 and 19 survive (1 equivalent, 19 equivalent under the 16 ns
+    reset minimum). Sign-off runs 26 and 27 also drew two record mutants
+    (a DID compare bit of the merge, and the floor set on a merge into a
+    full record) that the bench then missed; the lost-record case of
+    `test_fills` catches both, at 8 and 2 slots.
   - B1's bench accepts either answer where the exact end of a sweep is not
     known from the ports (a sweep under random traffic), and counts such
     lookups as undecided; each B1 phase fails if any is left.
-  - Sign-off's drc deck runs on 141 of the die's 704 windows in each run.
-    Four further draws on A0's release layout judged 333 distinct windows in
-    all with the release run's, with no marker in a judged rule; 65 windows
-    that are mostly standard cells were never drawn. Four further draws on
-    C0's final layout after the port-skew correction (the layout of
-    sign-off run 21, whose DEF the release build gave again) found no
-    marker in a judged rule either, as four on the layout before it had
-    (record: DRC on further window draws); their windows were not placed
-    on the die.
+  - Sign-off's drc deck runs on 141 of the die's 704 windows in each run;
+    the further draws of the record DRC on further window draws were made
+    on release 1.2's layouts, not on these.
   - The own drop analysis does not model clock gating, so for A0 it reads
-    above sign-off (1.83% and 2.07% against 1.62% and 1.79%); for C0 it read
-    below sign-off at the worst node of run 46 (2.43% against 2.504% on VSS).
-  - The SRAM views are typical only, so the views' arcs through the SRAMs
-    are estimates (Integration Notes, section Estimates in the views). The
-    views' setup and hold arcs are moved onto the block's own timing at
-    ideal transitions; away from 0 and 40 ps the writer's table shape is
-    assumed.
-  - C0's class report and budget rest on the flow's timing. Its e2 to e3
-    slot-copy class met by 4.5 ps in the flow on run 47, the smallest
-    margin of any class.
-  - The B1 ECO's plan finds the nets it reads by the cells around named
-    registers and stops if they differ; it fits B0 as built from this
-    commit, not an arbitrary B0.
+    above sign-off (1.94% and 2.06% against 1.49% and 1.83%).
+  - The SRAM views are typical only, so timing and power through the SRAMs
+    are estimates (Integration Notes, section Estimates in the views).
+  - The B1 ECO's plan finds the ring-side nets it reads by their function
+    over the cones of named registers, and stops if it cannot; it was run
+    on the B0 of layout run 51 and on one earlier B0 only.
 
 ## Using it
 
@@ -153,15 +149,18 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs sign-off's lock, design, bench and coverage checks and its mutant
-check, the four-state reset bench, synthesis, the layout flow at full size
+check, the bench with two sweep slots (`make sim-slots2`), the four-state
+reset bench on the committed RTL, synthesis, the layout flow at full size
 through detailed routing, early sign-off on the placed design, the
 equivalence proof of the routed netlist, and the own checks: the flow's
-slack, DRC and global-route overflow, the floorplan and scan targets, the scan shift
+setup and hold slack in the function and scan-shift modes, DRC and
+global-route overflow, the floorplan and scan targets, the scan shift
 simulation, the layout measurements and the power-grid check, each of them
 also on its bad input. It then does the same for C0 (`make ci-c0`): bench
-and coverage at 0.714 ns, C0's synthesis and layout through detailed
-routing and its ECO stage, early sign-off, equivalence against the patched
-RTL and C0's own checks on the ECO's database. A check whose miss is listed
+and coverage at 0.714 ns, the four-state reset bench on the patched RTL
+(`make b1-sim-reset`), C0's synthesis and layout through detailed routing
+and its ECO stage, early sign-off, equivalence against the patched RTL and
+C0's own checks on the ECO's database. A check whose miss is listed
 in `signoff/pending` reports it as open; any other miss fails.
 
 CI does not build B0, B1 or any GDS: `make signoff` covers them.
@@ -169,17 +168,20 @@ CI does not build B0, B1 or any GDS: `make signoff` covers them.
 Other targets: `make gds` (layout to GDS), `make signoff` (the layouts
 of A0, B0, B1 and C0 to GDS, A0's line beside C0's, then the four whole
 sign-off runs one after another, with the own checks, proofs and hand-off
-views of all four beside them), `make b0` and `make
+views of all four, the two-slot bench and the reset bench on the patched
+RTL beside them), `make b0` and `make
 b1` (the ECOs), `make b1-src`, `make b1-synth`, `make b1-bench` and `make
-b1-mutants` (B1's patched copy, its synthesis, bench and mutants), `make
+b1-mutants` and `make b1-sim-reset` (B1's patched copy, its synthesis,
+bench, mutants and reset bench), `make
 c0-src`, `make c0-synth`, `make c0-route`, `make c0-eco`, `make
 signoff-c0`, `make c0-own-checks`, `make equiv-c0` and `make c0-classes
 CLASS_STAGE=STAGE` (C0's copy, synthesis, layout, ECO stage, sign-off,
 checks, proof and path classes), `make handoff`, `make handoff-b0`, `make
 handoff-b1` and `make handoff-c0` (views), `make drc-draws` (the drc check
 alone on A0 and C0 with four further window draws), `make sim` (the bench
-runs in the simulator), `make model` (protocol models, outside CI), `make
-formal` (the epoch proof).
+runs in the simulator), `make sim-slots2` (the fill tests with two sweep
+slots), `make model` (protocol models, outside CI), `make
+formal` (the fill-port proof).
 
 A release is `make signoff SIGNOFF_ARGS=--release` on a clean checkout,
 whose sign-off runs are release runs, once each revision's figures stand in
@@ -189,7 +191,8 @@ SIGNOFF_ARGS=--record` for one revision), and `make drc-draws` on the final
 layouts.
 
 The project needs the installed `signoff` command, which is the project's
-sign-off, OpenROAD, KLayout, Verilator, Yosys, SymbiYosys with Z3, and the
+sign-off, OpenROAD, KLayout, Verilator, Yosys, SymbiYosys with Z3 and Yices,
+Rumur for the protocol models, and the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), with the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` is where every result goes.
