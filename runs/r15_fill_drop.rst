@@ -150,5 +150,8 @@ passed 9 of 9, and run 30 repeated the whole sign-off.
 The own checks of all four passed on the same layouts (A0's overflow of
 18 tracks open), and ``make equiv-b0`` and ``make equiv-c0`` were
 EQUIVALENT. C0's drop on VSS, 2.47%, is close to its 2.5% limit.
-Not run on these layouts: the hand-off views, further drc draws, and a
-release build.
+The hand-off views of all four were written on the same build and passed
+the views check at every corner at 0 and 40 ps of port transition, the
+underated views failing as they should, with the pin check of every
+abstract. Not run on these layouts: further drc draws, and a release
+build.

@@ -100,10 +100,13 @@ project's own checks on the same layout.
   and its frozen check; the revision table of period, hold uncertainty and
   transition, read by every mode file, the bench and workload rules and
   the view rules.
+- The hand-off views of all four revisions on the new layouts passed the
+  views check at every corner at 0 and 40 ps of port transition, with the
+  pin check of every abstract (`make handoff`, `handoff-b0`, `handoff-b1`,
+  `handoff-c0` on the working build of 4b2cd08).
 - Not yet done on the new layouts: release 1.3 (`make signoff
-  SIGNOFF_ARGS=--release` on a clean checkout), the hand-off views of the
-  four revisions with their views and pin checks, and further drc draws.
-  Release 1.2's views and draws stand for its own layouts only.
+  SIGNOFF_ARGS=--release` on a clean checkout) and further drc draws.
+  Release 1.2's draws stand for its own layouts only.
 - Open, in `signoff/pending`:
   - Global-route overflow of A0: 18 tracks at the top channel mouths on
     layout run 51 (26 on run 48, 11 on run 37, 30 on run 31) after three
