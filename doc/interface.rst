@@ -662,8 +662,8 @@ applies:
 
 1. An entry holds D's DID. D is merged into it: the entry takes D's base,
    PASID and A, its size_log2 becomes the largest of its own, D's and the
-   bit position above the highest bit in which the two bases differ (0 if
-   none), and its global is set if either was global or their PASIDs
+   bit position above the highest bit in which the two 45-bit bases differ
+   (0 if none), and its global is set if either was global or their PASIDs
    differ.
 2. An entry is free. D and A are written into the free entry of lowest
    index.
@@ -673,15 +673,17 @@ applies:
 The merge is the edge after the loss, so the input register and the
 entries change only at an activation and in the cycle after one that lost a
 descriptor. At every activation, once EP has stepped, an entry or a floor
-whose epoch is EP - 2^31 is cleared, before a merge at the same edge. No entry holds the DID of another, so an entry
-covers every lost descriptor of its domain that has not been given up to
-the floor, with the newest activation epoch among them.
+whose epoch is EP - 2^31 is cleared, before a merge at the same edge. No
+two entries hold the same DID, so an entry covers every lost descriptor of
+its domain that has not been given up to the floor, with the newest
+activation epoch among them.
 
 A fill is therefore dropped by clause 4 for a lost descriptor that it does
 not match only when a descriptor of its own DID was merged into the entry.
-Clause 5 drops a fill only after descriptors of at least five DIDs, each
-activated after E, have been lost. While at most four domains lose
-descriptors, no fill is dropped because another domain invalidates.
+Slots are reused in activation order, so descriptors are lost in that
+order, and clause 5 drops a fill only after descriptors of at least five
+DIDs, each activated after E, have been lost. While at most four domains
+lose descriptors, no fill is dropped because another domain invalidates.
 
 
 Register Ring
