@@ -132,3 +132,35 @@ Seed    Windows     Judged markers  Stock markers      drc      Wall time
 Seeds 1 and 2 ran while sign-off run 21 and the first stage of the release
 build ran beside them, seeds 3 and 4 beside the release's sign-off runs.
 As for the earlier C0 draws, the windows were not placed on the die.
+
+Draws on the layouts of the lost record
+---------------------------------------
+
+The fill-drop repair gave new final layouts of A0 (layout run 51) and C0
+(layout run 52, whose ECO stage changed nothing), so the draws above no
+longer describe them. Both were drawn again on the working build of
+4b2cd08, three draws of each at a time on two cores each, and seed 4 of
+each on three cores:
+
+.. code-block:: text
+
+   signoff run signoff/almandine_iotlb.toml --only drc --seed N -j 2 --out build/drc_a0_seedN
+   signoff run signoff/almandine_iotlb_c0.toml --only drc --seed N -j 2 --out build/drc_c0_seedN
+
+==========  ======  ==========  ==============  =================  =======  ===============
+Layout      Seed    Windows     Judged markers  Stock markers      drc      Wall time
+==========  ======  ==========  ==============  =================  =======  ===============
+A0 run 51   0       141 of 704  0               86,273 (15 rules)  pass     sign-off run 26
+A0 run 51   1       141 of 704  0               88,845 (15 rules)  pass     32 min
+A0 run 51   2       141 of 704  0               90,606 (13 rules)  pass     32 min
+A0 run 51   3       141 of 704  0               86,363 (15 rules)  pass     32 min
+A0 run 51   4       141 of 704  0               88,913 (13 rules)  pass     21 min
+C0 run 52   0       141 of 704  0               106,982 (16 rules) pass     sign-off run 29
+C0 run 52   1       141 of 704  0               110,999 (14 rules) pass     32 min
+C0 run 52   2       141 of 704  0               108,927 (15 rules) pass     31 min
+C0 run 52   3       141 of 704  0               109,283 (15 rules) pass     32 min
+C0 run 52   4       141 of 704  0               112,324 (16 rules) pass     21 min
+==========  ======  ==========  ==============  =================  =======  ===============
+
+The windows of these draws were not placed on the die, so their coverage
+is not known.

@@ -153,5 +153,6 @@ EQUIVALENT. C0's drop on VSS, 2.47%, is close to its 2.5% limit.
 The hand-off views of all four were written on the same build and passed
 the views check at every corner at 0 and 40 ps of port transition, the
 underated views failing as they should, with the pin check of every
-abstract. Not run on these layouts: further drc draws, and a release
-build.
+abstract. Four further drc draws on each of A0's and C0's final layouts
+found no marker in a judged rule (record: DRC on further window draws).
+Not run on these layouts: a release build.

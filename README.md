@@ -104,9 +104,10 @@ project's own checks on the same layout.
   views check at every corner at 0 and 40 ps of port transition, with the
   pin check of every abstract (`make handoff`, `handoff-b0`, `handoff-b1`,
   `handoff-c0` on the working build of 4b2cd08).
+- Four further drc draws on each of A0's and C0's new final layouts found
+  no marker in a judged rule (record: DRC on further window draws).
 - Not yet done on the new layouts: release 1.3 (`make signoff
-  SIGNOFF_ARGS=--release` on a clean checkout) and further drc draws.
-  Release 1.2's draws stand for its own layouts only.
+  SIGNOFF_ARGS=--release` on a clean checkout).
 - Open, in `signoff/pending`:
   - Global-route overflow of A0: 18 tracks at the top channel mouths on
     layout run 51 (26 on run 48, 11 on run 37, 30 on run 31) after three
@@ -134,9 +135,10 @@ project's own checks on the same layout.
   - B1's bench accepts either answer where the exact end of a sweep is not
     known from the ports (a sweep under random traffic), and counts such
     lookups as undecided; each B1 phase fails if any is left.
-  - Sign-off's drc deck runs on 141 of the die's 704 windows in each run;
-    the further draws of the record DRC on further window draws were made
-    on release 1.2's layouts, not on these.
+  - Sign-off's drc deck runs on 141 of the die's 704 windows in each run.
+    Four further draws on each new final layout of A0 and C0 found no
+    marker in a judged rule, but their windows were not placed on the die,
+    so their coverage is not known, and B0 and B1 were not drawn again.
   - The own drop analysis does not model clock gating, so for A0 it reads
     above sign-off (1.94% and 2.06% against 1.49% and 1.83%).
   - The SRAM views are typical only, so timing and power through the SRAMs
