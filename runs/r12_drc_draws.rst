@@ -28,15 +28,15 @@ Seed 0 is sign-off run 15's drc check, given for comparison. Stock markers
 lie in rules that stock blocks break too, and the check counts them without
 judging them.
 
-======  ==========  ==============  =================  =======  ==========
-Seed    Windows     Judged markers  Stock markers      drc      Wall time
-======  ==========  ==============  =================  =======  ==========
-0       141 of 704  0               87,093 (15 rules)  pass     50.3 min
-1       141 of 704  0               89,259 (13 rules)  pass     36.3 min
-2       141 of 704  0               92,080 (13 rules)  pass     37.4 min
-3       141 of 704  0               89,142 (15 rules)  pass     32.6 min
-4       141 of 704  0               89,518 (13 rules)  pass     33.6 min
-======  ==========  ==============  =================  =======  ==========
+======  ==========  ==============  ==================  =======  ==========
+Seed    Windows     Judged markers  Stock markers       drc      Wall time
+======  ==========  ==============  ==================  =======  ==========
+0       141 of 704  0               87,093 (15 rules)   pass     50.3 min
+1       141 of 704  0               89,259 (13 rules)   pass     36.3 min
+2       141 of 704  0               92,080 (13 rules)   pass     37.4 min
+3       141 of 704  0               89,142 (15 rules)   pass     32.6 min
+4       141 of 704  0               89,518 (13 rules)   pass     33.6 min
+======  ==========  ==============  ==================  =======  ==========
 
 Seed 0's time is that of run 15, on eight jobs beside the other checks.
 Seeds 1 to 4 each used 6,900 to 7,800 s of processor time, and the run's
@@ -97,15 +97,15 @@ alone with its own ``--out``:
 
    signoff run signoff/almandine_iotlb_c0.toml --only drc --seed N -j 2 --out build/drc_c0_seedN
 
-======  ==========  ==============  =================  =======  ==========
-Seed    Windows     Judged markers  Stock markers      drc      Wall time
-======  ==========  ==============  =================  =======  ==========
-0       141 of 704  0               108,458 (15 rules) pass     sign-off run 20
-1       141 of 704  0               109,292 (14 rules) pass     63 min
-2       141 of 704  0               111,037 (15 rules) pass     62 min
-3       141 of 704  0               109,935 (14 rules) pass     49 min
-4       141 of 704  0               109,453 (15 rules) pass     51 min
-======  ==========  ==============  =================  =======  ==========
+======  ==========  ==============  ==================  =======  ==========
+Seed    Windows     Judged markers  Stock markers       drc      Wall time
+======  ==========  ==============  ==================  =======  ==========
+0       141 of 704  0               108,458 (15 rules)  pass     sign-off run 20
+1       141 of 704  0               109,292 (14 rules)  pass     63 min
+2       141 of 704  0               111,037 (15 rules)  pass     62 min
+3       141 of 704  0               109,935 (14 rules)  pass     49 min
+4       141 of 704  0               109,453 (15 rules)  pass     51 min
+======  ==========  ==============  ==================  =======  ==========
 
 Seeds 3 and 4 ran with ``-j 3``. The windows
 of C0's draws were not placed on the die, so their coverage is not known.
@@ -119,15 +119,15 @@ speed grade), so the draws above no longer describe it. Its final layout
 (``build/c0/eco`` of the working build of d5e04bc, the layout of sign-off
 run 21) was drawn again the same way, two draws at a time on two cores each:
 
-======  ==========  ==============  =================  =======  ==========
-Seed    Windows     Judged markers  Stock markers      drc      Wall time
-======  ==========  ==============  =================  =======  ==========
-0       141 of 704  0               108,289 (15 rules) pass     sign-off run 21
-1       141 of 704  0               109,333 (14 rules) pass     69 min
-2       141 of 704  0               111,166 (15 rules) pass     68 min
-3       141 of 704  0               110,030 (14 rules) pass     64 min
-4       141 of 704  0               109,576 (15 rules) pass     65 min
-======  ==========  ==============  =================  =======  ==========
+======  ==========  ==============  ==================  =======  ==========
+Seed    Windows     Judged markers  Stock markers       drc      Wall time
+======  ==========  ==============  ==================  =======  ==========
+0       141 of 704  0               108,289 (15 rules)  pass     sign-off run 21
+1       141 of 704  0               109,333 (14 rules)  pass     69 min
+2       141 of 704  0               111,166 (15 rules)  pass     68 min
+3       141 of 704  0               110,030 (14 rules)  pass     64 min
+4       141 of 704  0               109,576 (15 rules)  pass     65 min
+======  ==========  ==============  ==================  =======  ==========
 
 Seeds 1 and 2 ran while sign-off run 21 and the first stage of the release
 build ran beside them, seeds 3 and 4 beside the release's sign-off runs.
@@ -147,20 +147,20 @@ each on three cores:
    signoff run signoff/almandine_iotlb.toml --only drc --seed N -j 2 --out build/drc_a0_seedN
    signoff run signoff/almandine_iotlb_c0.toml --only drc --seed N -j 2 --out build/drc_c0_seedN
 
-==========  ======  ==========  ==============  =================  =======  ===============
-Layout      Seed    Windows     Judged markers  Stock markers      drc      Wall time
-==========  ======  ==========  ==============  =================  =======  ===============
-A0 run 51   0       141 of 704  0               86,273 (15 rules)  pass     sign-off run 26
-A0 run 51   1       141 of 704  0               88,845 (15 rules)  pass     32 min
-A0 run 51   2       141 of 704  0               90,606 (13 rules)  pass     32 min
-A0 run 51   3       141 of 704  0               86,363 (15 rules)  pass     32 min
-A0 run 51   4       141 of 704  0               88,913 (13 rules)  pass     21 min
-C0 run 52   0       141 of 704  0               106,982 (16 rules) pass     sign-off run 29
-C0 run 52   1       141 of 704  0               110,999 (14 rules) pass     32 min
-C0 run 52   2       141 of 704  0               108,927 (15 rules) pass     31 min
-C0 run 52   3       141 of 704  0               109,283 (15 rules) pass     32 min
-C0 run 52   4       141 of 704  0               112,324 (16 rules) pass     21 min
-==========  ======  ==========  ==============  =================  =======  ===============
+==========  ======  ==========  ==============  ==================  =======  ===============
+Layout      Seed    Windows     Judged markers  Stock markers       drc      Wall time
+==========  ======  ==========  ==============  ==================  =======  ===============
+A0 run 51   0       141 of 704  0               86,273 (15 rules)   pass     sign-off run 26
+A0 run 51   1       141 of 704  0               88,845 (15 rules)   pass     32 min
+A0 run 51   2       141 of 704  0               90,606 (13 rules)   pass     32 min
+A0 run 51   3       141 of 704  0               86,363 (15 rules)   pass     32 min
+A0 run 51   4       141 of 704  0               88,913 (13 rules)   pass     21 min
+C0 run 52   0       141 of 704  0               106,982 (16 rules)  pass     sign-off run 29
+C0 run 52   1       141 of 704  0               110,999 (14 rules)  pass     32 min
+C0 run 52   2       141 of 704  0               108,927 (15 rules)  pass     31 min
+C0 run 52   3       141 of 704  0               109,283 (15 rules)  pass     32 min
+C0 run 52   4       141 of 704  0               112,324 (16 rules)  pass     21 min
+==========  ======  ==========  ==============  ==================  =======  ===============
 
 The windows of these draws were not placed on the die, so their coverage
 is not known.
