@@ -164,3 +164,36 @@ C0 run 52   4       141 of 704  0               112,324 (16 rules)  pass     21 
 
 The windows of these draws were not placed on the die, so their coverage
 is not known.
+
+Draws on B0 and B1
+------------------
+
+B0 and B1 are ECOs on A0's layout run 51 (B0 adds 31 cells and resizes
+52; B1 reroutes 96 nets), so their own windows were drawn too, four draws
+of each, on the working build of 4b2cd08, whose DEFs are those of release
+1.3 (MD5 c597fe86... and d85c46dd...). Seeds 1 and 2 of both ran four at a
+time on two cores each beside release runs 31 and 32, and seeds 3 and 4
+beside release runs 33 and 34:
+
+.. code-block:: text
+
+   signoff run signoff/almandine_iotlb_b0.toml -D b0=build/b0 --only drc --seed N -j 2 --out build/drc_b0_seedN
+   signoff run signoff/almandine_iotlb_b1.toml -D b1=build/b1 --only drc --seed N -j 2 --out build/drc_b1_seedN
+
+==========  ======  ==========  ==============  ==================  =======  ===============
+Layout      Seed    Windows     Judged markers  Stock markers       drc      Wall time
+==========  ======  ==========  ==============  ==================  =======  ===============
+B0          0       141 of 704  0               86,285 (15 rules)   pass     sign-off run 27
+B0          1       141 of 704  0               88,872 (15 rules)   pass     35 min
+B0          2       141 of 704  0               90,628 (13 rules)   pass     34 min
+B0          3       141 of 704  0               86,371 (15 rules)   pass     36 min
+B0          4       141 of 704  0               88,936 (13 rules)   pass     37 min
+B1          0       141 of 704  0               86,324 (15 rules)   pass     sign-off run 30
+B1          1       141 of 704  0               88,911 (15 rules)   pass     34 min
+B1          2       141 of 704  0               90,671 (13 rules)   pass     34 min
+B1          3       141 of 704  0               86,414 (15 rules)   pass     36 min
+B1          4       141 of 704  0               89,078 (13 rules)   pass     37 min
+==========  ======  ==========  ==============  ==================  =======  ===============
+
+As on A0 and C0, the windows of these draws were not placed on the die,
+so their coverage is not known.
