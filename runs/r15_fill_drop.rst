@@ -155,4 +155,5 @@ the views check at every corner at 0 and 40 ps of port transition, the
 underated views failing as they should, with the pin check of every
 abstract. Four further drc draws on each of A0's and C0's final layouts
 found no marker in a judged rule (record: DRC on further window draws).
-Not run on these layouts: a release build.
+The release build of these layouts is in the record Release 1.3: the lost
+record and the release runs.

@@ -45,6 +45,8 @@ Run   Commit   Stage         WNS      TNS      Hold     Overflow  DRC  Area    U
 50    6f586f5  detail route  +1.2     0        +12.9    21        0    n/a     n/a    Fill drop: the lost record
 51    0a30812  detail route  +7.2     0        +12.6    18        0    46,596  72%    Fill drop: the lost record
 52    6f586f5  detail route  +10.0    0        +6.9     2         0    47,123  73%    Fill drop: the lost record
+53    85ee13b  detail route  +7.2     0        +12.6    18        0    46,596  72%    Release 1.3
+54    85ee13b  detail route  +10.0    0        +6.9     2         0    47,123  73%    Release 1.3
 ====  =======  ============  =======  =======  =======  ========  ===  ======  =====  ==========================
 
 Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
@@ -132,3 +134,10 @@ stage changed nothing. Sign-off runs 26 (A0), 27 (B0), 28 and 30 (B1) and
 29 (C0) judged runs 51 and 52 and the ECOs on run 51, with ``--record``;
 run 28 failed its crossings check on the name of a spare flop in B1's
 configuration, and run 30 repeated it after the name was mended.
+
+Runs 53 (A0) and 54 (C0) are the layouts of ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone of 85ee13b, with the DEFs of runs
+51 (MD5 538b9123...) and 52 (MD5 a8445031...); the B0 and B1 ECOs on run 53
+gave the DEFs of sign-off runs 27 and 30, and C0's ECO stage changed
+nothing. Sign-off runs 31 to 34 (A0, B0, B1 and C0) are its release runs.
+Their record is Release 1.3: the lost record and the release runs.

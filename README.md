@@ -12,25 +12,24 @@ revision C0.
 
 <img src="runs/almandine_iotlb_grid.png" width="240" alt="A0: final layout with the M8 and M9 power grid (layout run 51)"> <img src="runs/almandine_iotlb_c0_placement.png" width="240" alt="C0: placed layout of run 52, the same four bank columns and band at 714 ps">
 
-**Release 1.2** is the latest release: commit 49e2534, with SIGNOFF PASS
-for A0, B0, B1 and C0 in release runs 22 to 25 of one `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout (release 1.1 is commit ecda6ee,
-release 1.0 f41c54a). Its figures stand in the run record Release 1.2: C0
-and the release runs.
+**Release 1.3** is the latest release: commit 85ee13b, with SIGNOFF PASS
+for A0, B0, B1 and C0 in release runs 31 to 34 of one `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout (release 1.2 is commit
+49e2534, release 1.1 ecda6ee, release 1.0 f41c54a). Its figures stand in
+the run record Release 1.3: the lost record and the release runs.
 
-Main has moved on from release 1.2 with the repair of the fill-drop rule.
-A lost descriptor is now kept in a four-entry lost record with one entry
-per domain, so a domain's fills are no longer dropped while another domain
-invalidates (Interface Specification, sections Fill Drop and Lost Record).
-The RTL of every revision changed, so A0 and C0 were laid out again (layout
-runs 51 and 52) and B0 and B1 are the ECOs on the new A0. Every ECO script
-of the earlier layouts is still part of the build (C0's ECO stage changed
-nothing on run 52). Sign-off runs
-26 (A0), 27 (B0), 30 (B1) and 29 (C0) on the working build passed with
-`--record`, and their figures stand in `runs/signoff.csv` and in the table
-below. Release 1.3, a `make signoff SIGNOFF_ARGS=--release` on a clean
-checkout of these layouts, has not been made yet. Run record: Fill drop:
-the lost record and the new layouts (in `runs/`).
+Release 1.3 carries the repair of the fill-drop rule. A lost descriptor is
+now kept in a four-entry lost record with one entry per domain, so a
+domain's fills are no longer dropped while another domain invalidates
+(Interface Specification, sections Fill Drop and Lost Record). The RTL of
+every revision changed, so A0 and C0 were laid out again (layout runs 51
+and 52, rebuilt byte for byte by the release as runs 53 and 54) and B0 and
+B1 are the ECOs on the new A0. Every ECO script of the earlier layouts is
+still part of the build (C0's ECO stage changes nothing on run 52).
+Sign-off runs 26 (A0), 27 (B0), 30 (B1) and 29 (C0) on the working build
+recorded the figures with `--record` (`runs/signoff.csv`), and the release
+runs matched them. Run record of the repair: Fill drop: the lost record
+and the new layouts (in `runs/`).
 
 ## RTL freeze
 
@@ -51,12 +50,13 @@ A0 is sign-off run 26 on layout run 51, B0 sign-off run 27 on the B0 ECO of
 it, B1 sign-off run 30 on the B1 ECO of B0, and C0 sign-off run 29 on
 layout run 52 with C0's ECO stage, all with `--record` on the working build,
 one at a time, from commit 8ead142 (run 26) to 3a4f1fb (runs 29 and 30);
-every own check passed on the same
-layouts (A0's overflow open). Runs 26 and 27 ran the bench before its
-lost-record case was added (commit ba05994). A run of sign-off's bench,
-coverage and mutant checks alone on A0 after it caught 28 of 30 and 20 of
-20. "Flow" marks the layout flow's or an ECO's own figure, "own" the
-project's own checks on the same layout.
+every own check passed on the same layouts (A0's overflow open). Release
+runs 31 to 34 (commit 85ee13b) judged the same layouts, rebuilt byte for
+byte, and gave the same figures (sign-off's record check against runs 26,
+27, 30 and 29). Runs 26 and 27 ran the bench before its lost-record case
+was added (commit ba05994); with it, release runs 31 and 32 caught 28 of
+30 and 20 of 20 mutants. "Flow" marks the layout flow's or an ECO's own
+figure, "own" the project's own checks on the same layout.
 
 | Target | Specification | A0 (sign-off run 26) | B0 (sign-off run 27) | B1 (sign-off run 30) | C0 (sign-off run 29) |
 |---|---|---|---|---|---|
@@ -82,7 +82,7 @@ project's own checks on the same layout.
 | Idle full sweep | at most 600 cycles | 520 | same RTL | 520 | 520 |
 | Cells | 114,000 locked | 61,833 synthesized, 97,909 after layout | 97,940 after the ECO | 62,170 synthesized from the patched RTL, 97,940 (no cell added, removed, moved or resized) after the ECO | 60,089 synthesized from the patched RTL, 103,703 after layout |
 | Outline | 211.464 x 317.25 um (67,080 to 67,095 um2) | 67,087 um2 | frozen | frozen | 67,087 um2 (211.464 x 317.25 um) |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.3% branches; 27 of 30, 19 of 20 (28 of 30, 20 of 20 with the bench of ba05994) | same as A0 | 99.7% lines, 99.3% branches; 28 of 30, 20 of 20 (patched RTL and bench) | 99.7% lines, 98.9% branches; 28 of 30, 20 of 20 |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.7% lines, 99.3% branches; 27 of 30, 19 of 20 (28 of 30, 20 of 20 in release run 31, with the bench of ba05994) | same as A0 (28 of 30, 20 of 20 in release run 32) | 99.7% lines, 99.3% branches; 28 of 30, 20 of 20 (patched RTL and bench) | 99.7% lines, 98.9% branches; 28 of 30, 20 of 20 |
 | Power | | 194.7 mW at TT on the workload (estimate: typical-only SRAM view) | 194.7 mW | 194.7 mW | 227.8 mW at TT on the workload at 714 ps (estimate) |
 
 ## Status
@@ -100,14 +100,15 @@ project's own checks on the same layout.
   and its frozen check; the revision table of period, hold uncertainty and
   transition, read by every mode file, the bench and workload rules and
   the view rules.
-- The hand-off views of all four revisions on the new layouts passed the
-  views check at every corner at 0 and 40 ps of port transition, with the
-  pin check of every abstract (`make handoff`, `handoff-b0`, `handoff-b1`,
-  `handoff-c0` on the working build of 4b2cd08).
-- Four further drc draws on each of A0's and C0's new final layouts found
-  no marker in a judged rule (record: DRC on further window draws).
-- Not yet done on the new layouts: release 1.3 (`make signoff
-  SIGNOFF_ARGS=--release` on a clean checkout).
+- Release 1.3 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of
+  85ee13b): SIGNOFF PASS for A0, B0, B1 and C0 in release runs 31 to 34;
+  the own checks, `make equiv-b0` and `make equiv-c0`, the two-slot bench,
+  the reset bench on the patched RTL, and the hand-off views of all four
+  (views check at every corner at 0 and 40 ps of port transition, pin
+  check of every abstract) passed in the same build.
+- Four further drc draws on each of A0's, B0's, B1's and C0's final
+  layouts found no marker in a judged rule (record: DRC on further window
+  draws).
 - Open, in `signoff/pending`:
   - Global-route overflow of A0: 18 tracks at the top channel mouths on
     layout run 51 (26 on run 48, 11 on run 37, 30 on run 31) after three
@@ -136,9 +137,9 @@ project's own checks on the same layout.
     known from the ports (a sweep under random traffic), and counts such
     lookups as undecided; each B1 phase fails if any is left.
   - Sign-off's drc deck runs on 141 of the die's 704 windows in each run.
-    Four further draws on each new final layout of A0 and C0 found no
+    Four further draws on each final layout of A0, B0, B1 and C0 found no
     marker in a judged rule, but their windows were not placed on the die,
-    so their coverage is not known, and B0 and B1 were not drawn again.
+    so their coverage is not known.
   - The own drop analysis does not model clock gating, so for A0 it reads
     above sign-off (1.94% and 2.06% against 1.49% and 1.83%).
   - The SRAM views are typical only, so timing and power through the SRAMs
