@@ -404,12 +404,13 @@ The fill-drop rule has five clauses. Their reasons are these:
   when a fifth domain lost a descriptor. It is the only clause that drops
   fills of every domain.
 
-A fill is not dropped for an activation that it does not match. Dropping
-every fill on any activation would drop nearly all fills of one domain
-while another domain unmaps often. The record bounds the exceptions. A
-merged entry may drop a fill of its own domain that none of the merged
-descriptors matches, and the floor drops fills of every domain, but only
-after descriptors of five domains have been lost since the fill's miss.
+Apart from the two exceptions below, a fill is not dropped for an
+activation that it does not match. Dropping every fill on any activation
+would drop nearly all fills of one domain while another domain unmaps
+often. The record bounds the exceptions. A merged entry may drop a fill of
+its own domain that none of the merged descriptors matches, and the floor
+drops fills of every domain, but only after descriptors of five domains
+have been lost since the fill's miss.
 
 The record's four entries hold 121 bits each. A lost descriptor waits a
 cycle in the record's input register, which the fill check matches like an

@@ -19,17 +19,17 @@ SIGNOFF_ARGS=--release` on a clean checkout (release 1.2 is commit
 the run record Release 1.3: the lost record and the release runs.
 
 Release 1.3 carries the repair of the fill-drop rule. A lost descriptor is
-now kept in a four-entry lost record with one entry per domain, so a
-domain's fills are no longer dropped while another domain invalidates
-(Interface Specification, sections Fill Drop and Lost Record). The RTL of
-every revision changed, so A0 and C0 were laid out again (layout runs 51
-and 52, rebuilt byte for byte by the release as runs 53 and 54) and B0 and
-B1 are the ECOs on the new A0. Every ECO script of the earlier layouts is
-still part of the build (C0's ECO stage changes nothing on run 52).
-Sign-off runs 26 (A0), 27 (B0), 30 (B1) and 29 (C0) on the working build
-recorded the figures with `--record` (`runs/signoff.csv`), and the release
-runs matched them. Run record of the repair: Fill drop: the lost record
-and the new layouts (in `runs/`).
+now kept in a four-entry lost record with one entry per domain, so while at
+most four domains lose descriptors, no domain's fills are dropped because
+another domain invalidates (Interface Specification, section Lost Record).
+The RTL of every revision changed, so A0 and C0 were laid out again (layout
+runs 51 and 52, rebuilt byte for byte by the release as runs 53 and 54) and
+B0 and B1 are the ECOs on the new A0. Every ECO script of the earlier
+layouts is still part of the build (C0's ECO stage changes nothing on run
+52). Sign-off runs 26 (A0), 27 (B0), 30 (B1) and 29 (C0) on the working
+build recorded the figures with `--record` (`runs/signoff.csv`), and the
+release runs matched them. Run record of the repair: Fill drop: the lost
+record and the new layouts (in `runs/`).
 
 ## RTL freeze
 
@@ -123,9 +123,9 @@ figure, "own" the project's own checks on the same layout.
     (lines 263 and 264 of `rtl/sweep_ctrl.sv` stay uncovered), and no proof
     covers the record's own update. The record is checked by the bench
     through the reference model and by the fill-port proof at its ports.
-  - The Design Specification's sentence that a fill is not dropped for an
-    activation it does not match holds with two bounded exceptions: a
-    merged entry may drop its own domain's fills outside the merged
+  - A fill may be dropped for an activation that it does not match in
+    two bounded cases (Design Specification, section Epoch and Fill Drop):
+    a merged entry may drop its own domain's fills outside the merged
     descriptors, and the floor drops every domain's older fills once five
     domains have lost descriptors since the fill's miss.
   - Mutants 1 and 19 survive (1 equivalent, 19 equivalent under the 16 ns
