@@ -47,6 +47,8 @@ Run   Commit   Stage         WNS      TNS      Hold     Overflow  DRC  Area    U
 52    6f586f5  detail route  +10.0    0        +6.9     2         0    47,123  73%    Fill drop: the lost record
 53    85ee13b  detail route  +7.2     0        +12.6    18        0    46,596  72%    Release 1.3
 54    85ee13b  detail route  +10.0    0        +6.9     2         0    47,123  73%    Release 1.3
+55    7508ab0  detail route  +7.2     0        +12.6    18        0    46,596  72%    Release 1.4
+56    7508ab0  detail route  +10.0    0        +6.9     2         0    47,123  73%    Release 1.4
 ====  =======  ============  =======  =======  =======  ========  ===  ======  =====  ==========================
 
 Runs 21 to 30 rebuilt the power grid and the clock tree's last repairs. The
@@ -141,3 +143,11 @@ SIGNOFF_ARGS=--release`` on a clean clone of 85ee13b, with the DEFs of runs
 gave the DEFs of sign-off runs 27 and 30, and C0's ECO stage changed
 nothing. Sign-off runs 31 to 34 (A0, B0, B1 and C0) are its release runs.
 Their record is Release 1.3: the lost record and the release runs.
+
+Runs 55 (A0) and 56 (C0) are the layouts of ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone of 7508ab0, with the DEFs of runs
+51 and 53 (MD5 538b9123...) and 52 and 54 (MD5 a8445031...); the B0 and B1
+ECOs on run 55 gave the DEFs of sign-off runs 27 and 30 again, and C0's ECO
+stage changed nothing. Sign-off runs 35 to 38 (A0, B0, B1 and C0) are its
+release runs. Their record is Release 1.4: the lost record's bound in the
+documents.

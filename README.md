@@ -12,11 +12,15 @@ revision C0.
 
 <img src="runs/almandine_iotlb_grid.png" width="240" alt="A0: final layout with the M8 and M9 power grid (layout run 51)"> <img src="runs/almandine_iotlb_c0_placement.png" width="240" alt="C0: placed layout of run 52, the same four bank columns and band at 714 ps">
 
-**Release 1.3** is the latest release: commit 85ee13b, with SIGNOFF PASS
-for A0, B0, B1 and C0 in release runs 31 to 34 of one `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout (release 1.2 is commit
-49e2534, release 1.1 ecda6ee, release 1.0 f41c54a). Its figures stand in
-the run record Release 1.3: the lost record and the release runs.
+**Release 1.4** is the latest release: commit 7508ab0, with SIGNOFF PASS
+for A0, B0, B1 and C0 in release runs 35 to 38 of one `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout (release 1.3 is commit
+85ee13b, release 1.2 49e2534, release 1.1 ecda6ee, release 1.0 f41c54a).
+It changes documents only: the README and the Design Specification state
+the lost record's bound where they state the fill-drop rule. Its layouts
+are release 1.3's, rebuilt byte for byte (layout runs 55 and 56), and its
+runs gave release 1.3's figures (record: Release 1.4: the lost record's
+bound in the documents).
 
 Release 1.3 carries the repair of the fill-drop rule. A lost descriptor is
 now kept in a four-entry lost record with one entry per domain, so while at
@@ -48,15 +52,16 @@ bench stay as they are. C0 carries B1's function.
 
 A0 is sign-off run 26 on layout run 51, B0 sign-off run 27 on the B0 ECO of
 it, B1 sign-off run 30 on the B1 ECO of B0, and C0 sign-off run 29 on
-layout run 52 with C0's ECO stage, all with `--record` on the working build,
-one at a time, from commit 8ead142 (run 26) to 3a4f1fb (runs 29 and 30);
-every own check passed on the same layouts (A0's overflow open). Release
-runs 31 to 34 (commit 85ee13b) judged the same layouts, rebuilt byte for
-byte, and gave the same figures (sign-off's record check against runs 26,
-27, 30 and 29). Runs 26 and 27 ran the bench before its lost-record case
-was added (commit ba05994); with it, release runs 31 and 32 caught 28 of
-30 and 20 of 20 mutants. "Flow" marks the layout flow's or an ECO's own
-figure, "own" the project's own checks on the same layout.
+layout run 52 with C0's ECO stage, all with `--record` on the working
+build, one at a time, from commit 8ead142 (run 26) to 3a4f1fb (runs 29 and
+30); every own check passed on the same layouts (A0's overflow open).
+Release runs 31 to 34 (commit 85ee13b) and 35 to 38 (commit 7508ab0) judged
+the same layouts, rebuilt byte for byte, and gave the same figures
+(sign-off's record check against runs 26, 27, 30 and 29). Runs 26 and 27
+ran the bench before its lost-record case was added (commit ba05994); with
+it, release runs 31 and 32, and 35 and 36, caught 28 of 30 and 20 of 20
+mutants. "Flow" marks the layout flow's or an ECO's own figure, "own" the
+project's own checks on the same layout.
 
 | Target | Specification | A0 (sign-off run 26) | B0 (sign-off run 27) | B1 (sign-off run 30) | C0 (sign-off run 29) |
 |---|---|---|---|---|---|
@@ -100,8 +105,9 @@ figure, "own" the project's own checks on the same layout.
   and its frozen check; the revision table of period, hold uncertainty and
   transition, read by every mode file, the bench and workload rules and
   the view rules.
-- Release 1.3 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of
-  85ee13b): SIGNOFF PASS for A0, B0, B1 and C0 in release runs 31 to 34;
+- Release 1.4 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of
+  7508ab0): SIGNOFF PASS for A0, B0, B1 and C0 in release runs 35 to 38
+  (release 1.3, 85ee13b: release runs 31 to 34);
   the own checks, `make equiv-b0` and `make equiv-c0`, the two-slot bench,
   the reset bench on the patched RTL, and the hand-off views of all four
   (views check at every corner at 0 and 40 ps of port transition, pin
